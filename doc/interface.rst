@@ -1,0 +1,645 @@
+Interface
+=========
+
+This note gives what can be seen at the ports and registers of ``drfe``, fully enough to verify the block from it.
+All numbers a testbench needs are here, once.
+The plan and its derivations are in the specification (``specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - digitizer word clock, 120 MHz nominal, asynchronous to every other clock
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - clk_adc domain reset, active low
+   * - ``adc_data``
+     - in
+     - 32
+     - clk_adc
+     - digitizer word (two complex samples)
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk_adc
+     - ``adc_data`` holds a word in this cycle
+   * - ``clk_dsp``
+     - in
+     - 1
+     -
+     - station-reference clock, 120 MHz
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - async
+     - clk_dsp domain reset, active low
+   * - ``sta_time``
+     - in
+     - 48
+     - clk_dsp
+     - station time count, advancing by one every clk_dsp cycle
+   * - ``sta_pps``
+     - in
+     - 1
+     - clk_dsp
+     - station 1 PPS, a level that rises once a second
+   * - ``out_data``
+     - out
+     - 32
+     - clk_dsp
+     - output word (two complex samples)
+   * - ``out_valid``
+     - out
+     - 1
+     - clk_dsp
+     - ``out_data`` holds a new word in this cycle
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - configuration clock, 60 MHz, rising edges aligned with clk_dsp
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - clk_cfg domain reset, active low
+   * - ``s_axi_*``
+     - in/out
+     -
+     - clk_cfg
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data, no PROT signals
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - tester clock, 25 MHz, shift and capture of clk_cfg registers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs (low until the chains are stitched)
+
+The AXI4-Lite signals are ``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``.
+
+In functional operation ``test_mode`` and ``scan_en`` are low.
+
+Samples and words
+-----------------
+
+A sample is complex, with 8-bit two's complement I and Q.
+A word holds two samples, the earlier one in the low half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - I of sample 0
+   * - 15:8
+     - Q of sample 0
+   * - 23:16
+     - I of sample 1
+   * - 31:24
+     - Q of sample 1
+
+``out_data`` uses the same layout.
+
+Digitizer stream
+----------------
+
+The digitizer sends VDIF data frames (VDIF Data Format Specification, Release 1.1.1, sections 5 and 6) of 1,024 words each: an 8-word header followed by 1,016 payload words.
+Only words with ``adc_valid`` high count.
+The header fields used are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header word
+     - bits
+     - field
+     - use
+   * - 0
+     - 31
+     - invalid data
+     - ignored
+   * - 0
+     - 30
+     - legacy mode
+     - must be 0 for a header to be found
+   * - 0
+     - 29:0
+     - seconds from reference epoch, ``s``
+     - frame index
+   * - 1
+     - 23:0
+     - data frame number within the second, ``f``
+     - frame index
+   * - 2
+     - 31:29
+     - VDIF version
+     - must be 0 for a header to be found
+   * - 2
+     - 23:0
+     - data frame length in units of 8 bytes
+     - must read 512
+   * - 3 to 7
+     -
+     - channels, bits per sample, thread, station, extended user data
+     - ignored
+
+The frame length counts 8-byte units and includes the header, so a frame of 1,024 32-bit words reads 512.
+A header that reads 1,024 is not a header.
+
+With 1,024 words per frame at 120 MHz there are 117,187.5 frames per second, so the digitizer numbers its seconds alternately 0 to 117,186 and 0 to 117,187.
+
+The frame index of a header is ``idx = s * 117188 + f`` (48 bits).
+Successive frames in one second differ by 1, and frame 0 of a second follows frame 117,187 of the second before with a difference of 1, or frame 117,186 with a difference of 2.
+
+Frame aligner (clk_adc)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner has three states.
+
+* Hunt. Each valid word is tested as word 2 of a header: bits 31:29 read 0, bits 23:0 read 512, and the valid word two words earlier has bit 30 clear. The first word that passes makes the word two earlier a candidate frame start, and the aligner goes to confirm.
+* Confirm. Word 2 of the next frame, 1,024 valid words after the candidate's word 2, must pass the same test. If it does, the aligner tracks, and that frame is the first one handled. If not, it hunts again from the following word.
+* Track. Each frame's header is read. If word 2 fails the test, sync is lost, the frame is discarded and the aligner hunts from the following word.
+
+At the end of a header (word 7) in track, the frame is pushed if the header queue has a free entry and the frame buffer has at least 1,016 free words.
+Otherwise the whole frame is dropped, nothing of it is written, and the next frame that is pushed carries the loss-before flag.
+A pushed frame's 1,016 payload words are written to the buffer in order, one for each valid word.
+
+If ``adc_valid`` stays low for 64 consecutive clk_adc cycles during a payload, the frame is cut off.
+The aligner then writes zero words for the rest of that payload, one each clk_adc cycle, so that the buffer holds exactly 1,016 words for each pushed header, and then hunts.
+The next frame that is pushed carries the loss-before flag.
+Gaps in ``adc_valid`` shorter than 64 cycles have no effect.
+If ``adc_valid`` stays low for 64 cycles during a header or in confirm, the aligner hunts.
+
+The frame buffer holds 2,048 words.
+A header queue entry holds the frame index, the frame number ``f[16:0]``, the buffer address of the frame's first payload word (11 bits) and the loss-before flag.
+The queue has four entries.
+
+Frame reader and time-tag reconciler (clk_dsp)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader hands frames over to the sample stream, one at a time.
+Each handed-over frame or fill adds 2,032 samples (1,016 words) to the stream, in order.
+A frame's words are read starting at the address in its queue entry.
+
+The reconciler keeps the expected index ``E``.
+After a data-path restart (see Resets) ``E`` is not set, and the first header taken is delivered and sets ``E = idx + 1``.
+Each later header, with ``d = idx - E``, takes the first rule that fits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - case
+     - outcome
+     - log flags
+   * - 1
+     - ``d = 0``, or ``d = 1`` with ``f <= 1``
+     - delivered, ``E = idx + 1``, pending jump cancelled
+     - loss-before as queued
+   * - 2
+     - a jump to ``J`` is pending, and ``idx - J = 1``, or ``idx - J = 2`` with ``f <= 1``
+     - delivered, index re-based, ``E = idx + 1``, pending jump cancelled
+     - late and corrupt, loss-before as queued
+   * - 3
+     - ``-4 <= d <= -1``
+     - dropped as late or duplicate, payload skipped, ``E`` unchanged
+     - late
+   * - 4
+     - any other ``d``
+     - dropped as corrupt, payload skipped, 1,016 zero words delivered in its place, ``E = E + 1``, a jump to ``idx`` pending
+     - corrupt
+
+The second case of rules 1 and 2 covers seconds of 117,187 frames.
+A jump in either direction is taken only when two consecutive headers agree, so one corrupt header costs one frame of zeros and no more, and a new numbering (for example a new reference epoch) is locked to at its second frame.
+
+A skipped payload is released once all its 1,016 words are in the buffer: the read pointer then moves past them in one step.
+
+Fills.
+A fill is due when no header is waiting in the queue and ``T >= 1024 * n + 16 + (n >> 3)`` clk_dsp cycles have passed since the last header reached the queue, where ``n`` is the number of fills since then plus one.
+So the first fill after a received frame comes 1,040 cycles after that frame's header, and each missing frame gets its own fill in its own frame time.
+A fill delivers 1,016 zero words, takes the frame number of ``E``, sets ``E = E + 1``, cancels a pending jump and is logged with the fill flag.
+No fill is made before the first header after a data-path restart.
+
+The reader never falls behind the stream by more than a few cycles a frame after a long gap: fills follow the received frames' times, not each other.
+
+Event log
+~~~~~~~~~
+
+Every header taken from the queue and every fill writes one 64-bit entry to the log macro, a ring of 256 entries.
+Entry ``n`` after a pass start is at log address ``n mod 256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16:0
+     - frame number ``f[16:0]`` (for a fill, that of ``E`` before it)
+   * - 48:17
+     - time tag, ``sta_time[31:0]`` in the cycle the header was taken or the fill started
+   * - 59:49
+     - buffer address of the frame's first payload word (for a fill, the read pointer)
+   * - 60
+     - fill
+   * - 61
+     - late
+   * - 62
+     - corrupt
+   * - 63
+     - loss before: a frame before this one was dropped by the aligner or cut off
+
+Sample stream and resampler (clk_dsp)
+-------------------------------------
+
+The sample stream ``x[k]``, ``k = 0, 1, ...``, is the concatenation of the handed-over frames and fills since the last data-path restart.
+The resampler produces output pairs ``m = 0, 1, ...``; pair ``m`` is word ``m`` at ``out_data``.
+Lane 0 makes sample 0 of each pair and lane 1 sample 1.
+``TAPS`` is 6.
+
+Segment tables
+~~~~~~~~~~~~~~
+
+There are two segment tables of 512 64-bit words.
+One is live and is read by the polynomial engine.
+The other is loading and is written over AXI4-Lite.
+A table holds 64 segments of 8 words; segment ``g`` is at words ``8g`` to ``8g + 7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 15:0
+     - segment length ``L`` in pairs; 0 ends the pass
+   * - 1
+     - 47:0
+     - delay first difference ``A1``, signed, in units of 2^-32 sample per pair
+   * - 2
+     - 47:0
+     - delay second difference ``A2``, signed, same unit
+   * - 3
+     - 47:0
+     - delay third difference ``A3``, signed, same unit
+   * - 4
+     - 31:0
+     - phase ``P``, in units of 2^-32 turn
+   * - 5
+     - 31:0
+     - phase first difference ``B1``
+   * - 6
+     - 31:0
+     - phase second difference ``B2``
+   * - 7
+     - 31:0
+     - phase third difference ``B3``
+
+Bits not listed are ignored.
+``|a1| < 2^31`` must hold for every pair (less than half a sample per pair).
+
+Polynomial engine
+~~~~~~~~~~~~~~~~~
+
+At a data-path restart segment 0 of the live table is loaded.
+When a segment is loaded at pair ``m0``: ``a1 = A1``, ``a2 = A2``, ``a3 = A3``, ``ph = P``, ``b1 = B1``, ``b2 = B2``, ``b3 = B3``.
+After each pair ``m`` (48-bit and 32-bit wrapping arithmetic):
+
+* ``a1 = a1 + a2``, ``a2 = a2 + a3``
+* ``ph = ph + b1``, ``b1 = b1 + b2``, ``b2 = b2 + b3``
+
+After ``L`` pairs the next segment is loaded.
+If its length is 0, the pass ends after pair ``m0 + L - 1`` of the segment before.
+Pairs still in the pipeline when a pass ends are not delivered.
+
+For pair ``m`` the engine gives the lane increments ``inc0 = a1`` and ``inc1 = a1 + (a2 >>> 1)``, the even phase ``ph`` and the odd phase ``ph + (b1 >>> 1)``, each with the values that hold for that pair.
+
+Farrow lanes
+~~~~~~~~~~~~
+
+Each lane ``l`` has an integer pointer ``q_l`` and a 32-bit fraction ``acc_l``.
+At a data-path restart ``q0 = 0``, ``q1 = 1`` and both fractions are 0.
+Pair ``m`` interpolates each lane at stream position ``q_l + TAPS/2 - 1 + acc_l / 2^32`` from taps ``x[q_l]`` to ``x[q_l + TAPS - 1]``.
+After pair ``m``, ``s = acc_l + inc_l`` as a signed sum, ``c = floor(s / 2^32)`` (which is -1, 0 or 1), ``acc_l = s mod 2^32`` and ``q_l = q_l + 2 + c``.
+
+A lane computes, for I and Q separately, with ``mu = acc_l[31:22]`` (unsigned, 10 bits) and ``C[j][t]`` from the coefficient table:
+
+* ``B_j = sum over t of C[j][t] * x[q_l + t]``, for ``j = 0`` to 3
+* ``H3 = B3``
+* ``H2 = ((H3 * mu) >>> 10) + B2``
+* ``H1 = ((H2 * mu) >>> 10) + B1``
+* ``H0 = ((H1 * mu) >>> 10) + B0``
+* ``y = sat8((H0 + 128) >>> 8)``
+
+``>>>`` is an arithmetic shift (floor), and ``sat8`` limits to -128 to 127.
+No intermediate value overflows 22 signed bits.
+The coefficient table for ``TAPS`` = 4 to 8 is generated by ``scripts/farrow_coefficients.py`` into ``doc/coefficients.rst`` and ``rtl/drfe_coefficients_pkg.sv``.
+
+A pair is produced only when the stream holds every tap that both lanes need and the engine has its segment loaded, so the output sequence depends only on the stream, the table and the loop gains, never on timing.
+
+Rotator and residual carrier loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phasor of a phase ``theta`` (32 bits) is ``C = R(127 cos(2 pi k / 1024))`` and ``S = R(127 sin(2 pi k / 1024))`` with ``k = theta[31:22]``, where ``R`` rounds half away from zero.
+A sample ``(I, Q)`` is rotated by ``-theta``:
+
+* ``I' = sat8((I * C + Q * S + 64) >>> 7)``
+* ``Q' = sat8((Q * C - I * S + 64) >>> 7)``
+
+For pair ``m`` the even sample is rotated by ``ph + n(m)`` and the odd one by ``ph + (b1 >>> 1) + n(m) + v(m)``, where ``n`` is the NCO phase and ``v`` the applied loop frequency.
+``out_data`` for pair ``m`` is the rotated pair.
+
+The loop, in 32-bit wrapping arithmetic, with ``Kp = LOOP_GAIN[7:0]`` and ``Ki = LOOP_GAIN[15:8]`` (unsigned):
+
+* ``e(m) = sgn(I'0) * Q'0 + sgn(I'1) * Q'1``, with ``sgn(x) = 1`` for ``x >= 0`` and -1 otherwise
+* ``w(m + 1) = w(m) + (e(m) * Ki) << 4``, ``w(0) = 0``
+* ``f(m) = w(m + 1) + (e(m) * Kp) << 12``
+* ``v(m) = f(m - 11)``, and 0 for ``m < 11``
+* ``n(m + 1) = n(m) + 2 v(m)``, ``n(0) = 0``
+
+The error of pair ``m`` first changes the rotation of the odd sample of pair ``m + 11``, so the loop latency is 11 pairs.
+With the output running without gaps, that is 11 clk_dsp cycles at ``out_data``, against a limit of 12.
+``LOOP_GAIN`` is sampled for each pair; the loop state (``w``, ``n``, ``v``) returns to 0 at a data-path restart.
+
+Output
+~~~~~~
+
+``out_valid`` is high for one cycle for each pair, and ``out_data`` holds that pair in that cycle and until the next pair.
+At full input rate the block delivers 1,016 pairs for every 1,024 clk_dsp cycles, less the Doppler difference, which is 1.984 samples per cycle.
+
+Passes
+------
+
+A pass is armed by writing CONTROL.ARM.
+It starts in the first clk_dsp cycle in which ``sta_time`` (as registered at the input) is at least the 48-bit arm time.
+At the start the tables swap (the loading table becomes live) and the data path is restarted and released.
+The pass ends when the engine loads a segment of length 0, or when CONTROL.STOP is written.
+At its end the data path is held restarted until the next pass starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - state before
+     - state after
+   * - CONTROL.ARM written
+     - idle
+     - armed
+   * - ``sta_time`` reaches the arm time
+     - armed
+     - running
+   * - segment of length 0, or CONTROL.STOP written
+     - running
+     - idle
+   * - CONTROL.STOP written
+     - armed
+     - idle
+
+CONTROL.ARM in the armed or running state does nothing.
+If a pass ends in the same cycle as an ARM write reaches clk_dsp, the pass ends first, and the new pass is armed.
+If STOP and the start fall in the same cycle, the pass does not start.
+
+While no pass is armed or running, the data-path clocks of both fast domains stop, except for the cycles that a table write needs.
+Clocks keep running for the register port, the log port, the crossings and the reset logic.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers.
+A write of any other address gets SLVERR, as does a read, which returns 0.
+``s_axi_wstrb`` is not used: every write writes the whole register.
+Counters reset at a pass start and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - R
+     - 0x44524645
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - W
+     - 0
+     - bit 0 ARM, bit 1 STOP (write 1 to act; reads 0)
+   * - 0x008
+     - STATUS
+     - R
+     - 0
+     - 1:0 pass state (0 idle, 1 armed, 2 running); 2 aligner tracking; 3 live table
+   * - 0x00C
+     - ARM_TIME_LO
+     - RW
+     - 0
+     - arm time bits 31:0
+   * - 0x010
+     - ARM_TIME_HI
+     - RW
+     - 0
+     - 15:0 arm time bits 47:32
+   * - 0x014
+     - LOOP_GAIN
+     - RW
+     - 0
+     - 7:0 Kp, 15:8 Ki
+   * - 0x018
+     - TABLE_ADDR
+     - RW
+     - 0
+     - 8:0 word address in the loading table
+   * - 0x01C
+     - TABLE_DATA_LO
+     - RW
+     - 0
+     - table word bits 31:0, held
+   * - 0x020
+     - TABLE_DATA_HI
+     - W
+     - 0
+     - table word bits 63:32; the write stores the word at TABLE_ADDR in the loading table and adds 1 to TABLE_ADDR (mod 512)
+   * - 0x024
+     - LOG_COUNT
+     - R
+     - 0
+     - log entries written since the pass start
+   * - 0x028
+     - LOG_ADDR
+     - RW
+     - 0
+     - 7:0 log address to read
+   * - 0x02C
+     - LOG_DATA_LO
+     - R
+     - 0
+     - reads entry LOG_ADDR, returns bits 31:0, and holds bits 63:32 for LOG_DATA_HI
+   * - 0x030
+     - LOG_DATA_HI
+     - R
+     - 0
+     - bits 63:32 of the entry last read through LOG_DATA_LO
+   * - 0x034
+     - PPS_TIME_LO
+     - R
+     - 0
+     - ``sta_time[31:0]`` in the cycle ``sta_pps`` was first seen high
+   * - 0x038
+     - PPS_TIME_HI
+     - R
+     - 0
+     - 15:0 ``sta_time[47:32]`` in that cycle
+   * - 0x03C
+     - PPS_FRAME
+     - R
+     - 0
+     - 16:0 frame number of the last frame or fill handed over before that cycle
+   * - 0x040
+     - FRAME_COUNT
+     - R
+     - 0
+     - 15:0 fills, 31:16 late frames
+   * - 0x044
+     - ERROR_COUNT
+     - R
+     - 0
+     - 15:0 corrupt frames, 31:16 loss-before flags
+   * - 0x048
+     - LOOP_FREQ
+     - R
+     - 0
+     - current ``f`` of the loop
+   * - 0x04C
+     - PAIR_COUNT
+     - R
+     - 0
+     - output pairs since the pass start
+
+Table writes go to the loading table only.
+The register port serves one AXI access at a time: the slave accepts a write (``awvalid`` and ``wvalid`` both high) or a read, never both in one cycle, and a write first when both are waiting.
+Every accepted access completes with OKAY or SLVERR.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - log macro
+     - a log entry write and a LOG_DATA_LO read in one cycle
+     - the write goes first, the read one cycle later, so a read of the same address returns the new entry
+   * - segment tables
+     - a table write in the cycle of the pass start
+     - the swap goes first, so the word goes to the table that is loading after the swap
+   * - segment tables
+     - engine reads and table writes
+     - never the same table
+   * - frame buffer
+     - payload write (clk_adc) and read (clk_dsp)
+     - never the same word: only words behind the write pointer are read
+   * - register port
+     - AXI write and read waiting together
+     - write first
+   * - pass state
+     - ARM write and pass end in one cycle
+     - end first, then armed
+   * - pass state
+     - STOP write and start in one cycle
+     - the pass does not start
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released synchronously inside the block.
+Every reset must be held low for at least 16 clk_cfg cycles (267 ns, 32 cycles of either fast clock), with all three clocks running.
+That covers the two-flop synchronizers that carry each reset's state into the other domains, the clearing of the hand-over on both sides, and the completion of an AXI access cut off by a clk_dsp reset.
+After a release, the first AXI access may be presented in the first clk_cfg cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+   * - ``adc_rst_n``
+     - Clears the aligner and the write side of the frame buffer, and restarts the data path on the clk_dsp side as well. A running pass keeps running; output resumes with the next frame that is found. Registers, tables and the log keep their contents.
+   * - ``dsp_rst_n``
+     - Resets every clk_dsp register: the pass is idle, registers take their reset values, table 0 is live, counters clear. The clk_adc side of the hand-over is cleared. The AXI slave holds ``awready``, ``wready`` and ``arready`` low while it lasts, and completes an access already accepted with SLVERR.
+   * - ``cfg_rst_n``
+     - Resets the AXI slave. A register access that reached clk_dsp is finished there and its response is discarded. The pass, registers and data path carry on.
+
+A data-path restart clears the aligner, the frame buffer pointers, the header queue, the reader and reconciler (``E`` not set, no jump pending, no fill timer), the sample window, both lanes' pointers and fractions, the loop state and the pipeline, and loads segment 0 of the live table.
+It happens at a pass start, while no pass runs, and on a reset of either fast domain.
+Neither side of the hand-over leaves the restart before both fast domains are out of reset.
+No port accepts a transfer while the logic behind it is in reset: the frame aligner ignores ``adc_data`` and the AXI slave accepts nothing.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clk_dsp and clk_adc registers
+     - clk_cfg registers
+   * - func
+     - 0
+     - 0
+     - own clock
+     - ``clk_cfg``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - two pulses of the own clock
+     - ``scan_clk``
+
+In test mode each reset port drives its domain's registers directly.
+``scan_clk`` must be held low from 4 cycles of the slower fast clock before to 4 cycles after any change of ``test_mode`` or ``scan_en``.
+In capture, each fast clock's controller issues exactly two full pulses of its own clock, starting 4 to 6 of its cycles after it sees ``scan_en`` fall, and no other pulse.
+It issues none in shift and none at a change of ``test_mode`` or ``scan_en``.
