@@ -201,7 +201,13 @@ If ``adc_valid`` stays low for 64 consecutive clk_adc cycles during a payload, t
 The aligner then writes zero words for the rest of that payload, one each clk_adc cycle, so that the buffer holds exactly 1,016 words for each pushed header, and then hunts.
 The next frame that is pushed carries the loss-before flag.
 Gaps in ``adc_valid`` shorter than 64 cycles have no effect.
-If ``adc_valid`` stays low for 64 cycles during a header or in confirm, the aligner hunts.
+If ``adc_valid`` stays low for 64 cycles after word 0 of a header, or in confirm, the aligner hunts.
+A gap of any length while word 0 of the next frame is awaited is a missing frame, and the aligner keeps tracking.
+A loss of sync in track also sets the loss-before flag of the next frame pushed.
+
+Two losses cost more than the frame itself.
+After an aligner overflow drop, the next frame is usually taken while its own slot's fill is not yet due, so it is replaced by zeros under rule 4 and the frame after it re-bases.
+A cut-off frame's padding overlaps the next frame's header, so sync returns at the third frame and two fills are made.
 
 The frame buffer holds 2,048 words.
 A header queue entry holds the frame index, the frame number ``f[16:0]``, the buffer address of the frame's first payload word (11 bits) and the loss-before flag.
@@ -228,11 +234,11 @@ Each later header, with ``d = idx - E``, takes the first rule that fits:
    * - 1
      - ``d = 0``, or ``d = 1`` with ``f <= 1``
      - delivered, ``E = idx + 1``, pending jump cancelled
-     - loss-before as queued
+     -
    * - 2
      - a jump to ``J`` is pending, and ``idx - J = 1``, or ``idx - J = 2`` with ``f <= 1``
      - delivered, index re-based, ``E = idx + 1``, pending jump cancelled
-     - late and corrupt, loss-before as queued
+     - late and corrupt
    * - 3
      - ``-4 <= d <= -1``
      - dropped as late or duplicate, payload skipped, ``E`` unchanged
@@ -248,12 +254,17 @@ A jump in either direction is taken only when two consecutive headers agree, so 
 A skipped payload is released once all its 1,016 words are in the buffer: the read pointer then moves past them in one step.
 
 Fills.
-A fill is due when no header is waiting in the queue and ``T >= 1024 * n + 16 + (n >> 3)`` clk_dsp cycles have passed since the last header reached the queue, where ``n`` is the number of fills since then plus one.
-So the first fill after a received frame comes 1,040 cycles after that frame's header, and each missing frame gets its own fill in its own frame time.
+A fill is due when no header is waiting in the queue and ``T >= 1024 * n + 16 + (n >> 3)`` clk_dsp cycles have passed since the last header was taken from the queue, where ``n`` is the number of fills since then plus one.
+So the first fill after a received frame comes 1,040 cycles after that frame's header was taken, and each missing frame gets its own fill in its own frame time.
+Every header restarts the timer, late ones too, so that a stream that stops for more than 16 cycles and then resumes costs one frame (a fill, then the delayed frame dropped as late) and the timer follows the stream again.
+A duplicate header that arrives in the slot of a lost frame therefore delays that frame's fill by one frame time.
 A fill delivers 1,016 zero words, takes the frame number of ``E``, sets ``E = E + 1``, cancels a pending jump and is logged with the fill flag.
 No fill is made before the first header after a data-path restart.
 
-The reader never falls behind the stream by more than a few cycles a frame after a long gap: fills follow the received frames' times, not each other.
+Fills follow the last received frame's time, not each other, so after a gap the reader lags the stream by at most ``16 + n/8 + 0.1 n`` cycles for ``n`` missing frames at the Doppler extremes.
+The buffer's slack covers that up to about 4,500 missing frames (38 ms).
+A longer gap can cost frames to overflow after it, and reception then recovers by itself at 8 cycles a frame.
+A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame.
 
 Event log
 ~~~~~~~~~
@@ -279,7 +290,7 @@ Entry ``n`` after a pass start is at log address ``n mod 256``.
    * - 62
      - corrupt
    * - 63
-     - loss before: a frame before this one was dropped by the aligner or cut off
+     - loss before: the queue entry's flag, set when a frame before this one was dropped by the aligner, cut off, or lost to a loss of sync (every header entry carries it, fills never)
 
 Sample stream and resampler (clk_dsp)
 -------------------------------------

@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before any design work.
+It was given, with the requirements alone, to reviewers who had no part in it.
+One looked for failures in ordinary operation, one at limits, errors and mode changes, and one at budgets, and a fourth reading covered all three.
+They worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults that they could show, each with its failing case.
+A second reading of the plan found six more cases (rows 14 to 19).
+Each fix is in the `specification <specification.rst>`__ and, where it shows at the ports, in the `interface specification <interface.rst>`__.
+Each row names the bench run (``test=NAME``) or the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With two frame slots and a fill made only when the next header shows the gap, one missing frame held a slot 1,016 cycles too long. From then on every third frame overflowed (a cycle model lost 498 of 1,500 frames at both Doppler extremes), and a loss of sync started the same pattern.
+     - high
+     - The frame buffer is a payload FIFO over all four macros with a header queue. A frame not received in its time gets a zero fill, timed as in row 14.
+     - ``test=missing_frames``, ``test=sync_loss``
+   * - 2
+     - The VDIF frame-length field counts 8-byte units, so a 1,024-word frame reads 512. An aligner hunting for 1,024 never syncs, and a bench built from the same wording would not notice.
+     - high
+     - The aligner hunts for 512, as the VDIF Data Format Specification, Release 1.1.1, defines the field.
+     - ``test=sync_loss`` (model headers sync within two frames, a header reading 1,024 is rejected)
+   * - 3
+     - Counted from an input phase step to the port, the loop latency includes about 1,020 cycles of frame buffering. A loop of 11 cycles then measures about 1,040 against the limit of 12.
+     - high
+     - The latency is counted at ``out_data``, from the first sample that carries the step to the first that carries the correction.
+     - ``test=loop_latency``, which must fail with both loop gains at zero
+   * - 4
+     - With a hand-over per frame slot and header registers per slot, synchronizer and release cycles used 7 of the 8 spare cycles per frame, leaving 1 to 3 for the index check.
+     - medium
+     - The frame index is computed in clk_adc during the header and queued. Word-level Gray pointers let the reader start as soon as the header is checked.
+     - ``test=workload`` (free space at each header end, clk_adc 1e-4 fast, random clock phase)
+   * - 5
+     - The log entry (24-bit frame number, 48-bit tag, slot and flags) needed 75 bits, and the macro word has 64.
+     - medium
+     - 17-bit frame number, low 32 bits of station time, 11-bit buffer address and 4 flags, defined bit by bit in the interface specification.
+     - ``test=boundaries`` (all fields read back across a 1 PPS edge and a tag wrap)
+   * - 6
+     - With the scan mux ahead of the controller's gate, a change of ``test_mode`` or ``scan_en`` while the fast clock is high gave a runt of 0 to 4.17 ns, below the SRAMs' 0.4 ns minimum pulse, or extra pulses.
+     - high
+     - Each fast root runs from the port through the controller's gate on the free-running clock, the scan mux and the idle gate. The scan mux switches only while both inputs are low.
+     - clock controller simulation (edges swept over 16 phases of each fast clock)
+   * - 7
+     - A reset of one fast domain cleared only the pointers on its side. A clk_dsp reset with the aligner mid-frame then sent frame 0's words out as frame 2, unflagged.
+     - high
+     - Each fast reset is carried into the other domain and clears the hand-over there. Neither side leaves the restart before both are out of reset, and the aligner hunts again.
+     - ``test=resets``
+   * - 8
+     - One flipped low bit of the VDIF seconds put the index about 117,000 frames ahead. Filling each missing index would have filled for a second while all real frames overflowed.
+     - high
+     - Fills come only from the per-frame timer. A header far from the expected index is dropped as corrupt and replaced by zeros, unless the next header confirms the jump (row 18).
+     - ``test=corrupt_headers``
+   * - 9
+     - Gates inferred by Yosys were ``sg13g2_lgcp_1`` (no test pin) or ``sg13g2_slgcp_1`` with SCE tied low, so in shift no register behind a closed gate got a clock.
+     - high
+     - Yosys infers ``sg13g2_slgcp_1``, and the scan stage connects all SCE pins to ``scan_en`` before stitching.
+     - scan shift simulation, SCE pin count in the floorplan check
+   * - 10
+     - Turned upright, the frame-buffer macros' Metal4 supply stripes run west to east, parallel to the Metal5 straps, so four macros were left unconnected.
+     - high
+     - A macro grid joins their stripes to TopMetal1 straps through via stacks, with the straps placed from each macro's orientation.
+     - ``check_power_grid`` in the grid stage
+   * - 11
+     - A cubic Horner evaluation takes 12 to 15 ns at the slow corner and must be pipelined. Fed from one fraction register, stages 2 and 3 used the next sample's fraction, and a wrap gave x[p] instead of about x[p+1].
+     - high
+     - The fraction travels with its sample, one register per Horner stage, and each copy drives only its stage.
+     - ``test=doppler_ramp``
+   * - 12
+     - An SRAM clock advanced by 0.3 ns still left -0.39 ns (slow) and -0.17 ns (fast) of input hold, and the advance cannot grow inside the 0.6 ns skew window.
+     - medium
+     - The macro clock pins are balanced with the registers, and each switching SRAM input gets two delay cells in the channel.
+     - signoff hold at slow and fast, with the hold cells added recorded in ``runs/``
+   * - 13
+     - The clk_cfg to clk_dsp paths get no common-path credit (separate ports), so hold missed by 0.55 to 0.86 ns on about 300 bits even with matched trees.
+     - medium
+     - The crossing is one write port and one 32-bit read port, registered on both sides, and hold is repaired at both corners (about 300 delay cells).
+     - signoff hold at slow and fast
+   * - 14
+     - After 80 missing frames, fills chained 1,040 cycles apart fell behind frames that arrive every 1,024. Frame 81 started 1,272 cycles late, frame 83 overflowed, and every third frame after it was lost until reset.
+     - high
+     - Each fill is timed from the last received header, ``1024 n + 16 + (n >> 3)`` cycles for the ``n``-th, so fills keep the missing frames' times.
+     - ``test=long_dropout`` (80 and 200 missing frames at both Doppler extremes)
+   * - 15
+     - A second holds 117,187.5 frames, so seconds alternate between 117,187 and 117,188 frames. With a constant stride one boundary gave two frames the same index (about 63 good frames lost every two seconds), and the other left a gap that was filled though nothing was missing.
+     - high
+     - The index is ``s * 117188 + f``, and frame 0 of a second is accepted after frame 117,186 or 117,187. A missing last frame is found by the fill timer.
+     - ``test=boundaries``
+   * - 16
+     - A frame cut off after 500 payload words left the reader owed 516 words that never came. Waiting stopped the output, and moving on read all later frames at a wrong offset.
+     - high
+     - After 64 cycles without a valid word the aligner pads the frame with zeros to 1,016 words and hunts. Each queue entry carries its frame's start address, and the reader starts there.
+     - ``test=sync_loss``
+   * - 17
+     - A pass that ended mid-frame froze the aligner, reader and queue behind the idle gates. The next pass wrote 606 words of live stream as the rest of the old frame, and an enable frozen high kept the always-on pointers counting through idle.
+     - high
+     - From a pass end to the next pass start the data path is held restarted. The gates close only after the restart has reached both fast domains.
+     - ``test=pass_idle_pass``
+   * - 18
+     - A step back in the VDIF seconds (a new reference epoch) put all headers below the expected index. All were dropped as late, and the block sent zeros until reset.
+     - medium
+     - A jump in either direction is taken when two consecutive headers agree. The expected index is unset at each restart and set by the first header.
+     - ``test=corrupt_headers``, ``test=pass_idle_pass``
+   * - 19
+     - A clk_dsp reset during an AXI4-Lite read cleared the request in clk_dsp while the slave waited for its data, so ``s_axi_rvalid`` never rose and the master hung. A write that arrived during the reset was lost.
+     - high
+     - The clk_dsp reset state is carried into clk_cfg. The slave holds its ready outputs low while it lasts and completes an accepted access with SLVERR. A clk_cfg reset alone discards the pending response.
+     - ``test=resets``
+
+The reviewers also recomputed, and found sound, the macro area (995,986 um\ :sup:`2`), the outline for 54% utilization, the north pin count against the span kept free of macros, the SRAM read setup and the clk_dsp insertion delay at the slow corner, the throughput target (1.984 samples per cycle against 1.98) and the idle power ratio.

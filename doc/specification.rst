@@ -1,0 +1,674 @@
+Specification
+=============
+
+``drfe`` is the Doppler-tracking VLBI downlink recovery front end of the ground-station back-end ASIC.
+It takes one band and polarization from the digitizer receiver, aligns its VDIF frames, checks them against station time, resamples the samples to station time by a predicted delay and removes the residual carrier phase.
+It is one flat block in IHP SG13G2 at 120 MHz, with seven SRAM macros and about 31,000 standard cells.
+The chip carries four copies.
+
+The ports and registers, and the behavior seen at them, are specified in the `interface specification <interface.rst>`__, with the numbers that a testbench needs.
+This document describes the design behind that behavior and derives its main sizes and margins.
+Cell counts, areas and clock figures are estimates until the first synthesis and the first clock tree.
+
+Data path
+---------
+
+::
+
+   adc_* -> frame aligner -> frame buffer -> frame reader and -> sample window -> Farrow lanes -> rotator -> out_*
+            (clk_adc)        4 x 2P 512x32   reconciler          (clk_dsp)        0 and 1          |   ^
+                                             event log                             ^               v   |
+                                             1P 256x64         polynomial engine --+         phase detector,
+                                                               2 x 1P 512x64                 loop filter, NCO
+
+* The frame aligner (clk_adc) finds and confirms frame sync, computes each frame's index during its header and queues the index with the frame's start address in the buffer.
+  It writes a frame's 1,016 payload words only if all of them fit, and it pads a frame that is cut off with zeros, so the buffer always holds whole frames.
+* The frame buffer is an asynchronous FIFO of payload words over the four two-port macros.
+  Word ``w`` is in macro ``w[10:9]`` at address ``w[8:0]``.
+  Port A writes on clk_adc and port B reads on clk_dsp.
+  The write and read pointers cross as Gray counts through two-flop synchronizers, and the four-entry header queue crosses as held data qualified by its own Gray count.
+* The frame reader and time-tag reconciler (clk_dsp) take one header at a time and decide from its index whether the frame is delivered, dropped or replaced by zeros.
+  A delivered frame is read from its queued start address.
+  Missing frames are filled with zeros on a timer that follows the arrival times of the received headers.
+  Each decision writes one entry to the event log.
+* The polynomial engine (clk_dsp) steps third-order forward differences of delay and phase, one pair of samples per cycle, from the live segment table.
+  The other table is loaded over AXI4-Lite, and the two swap at a pass start.
+* The sample window holds the recent stream samples for both lanes.
+  Each Farrow lane has its own fractional-delay accumulator, and the accumulator, its wrap and the read-pointer step close in one cycle.
+  The fraction then travels down the lane with its sample, one register per Horner stage, and each copy drives only the I and Q multiplies of its own stage.
+  Lane 0 makes the even output sample and lane 1 the odd one.
+* The rotator turns each sample by the predicted phase plus the NCO phase.
+  The phase detector, the proportional and integral loop filter and the NCO close the residual carrier loop.
+* ``out_data`` carries two samples per word, qualified by ``out_valid``.
+
+Units
+-----
+
+One module per file in ``rtl/``.
+Macros and library cells are instantiated through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 40 18
+
+   * - module
+     - clock
+     - function
+     - cells (estimate)
+   * - ``drfe``
+     - all
+     - top, instances only
+     - 0
+   * - ``drfe_pkg``
+     -
+     - period and reset kind per domain, widths, ``TAPS``
+     - 0
+   * - ``drfe_clock_root`` (x3), ``drfe_clock_controller``
+     - each
+     - controller gate, scan mux and idle gate of one root
+     - 150
+   * - ``drfe_reset_sync``, ``drfe_sync``
+     - each
+     - reset and bit synchronizers
+     - 150
+   * - ``drfe_frame_aligner``
+     - adc
+     - sync hunt, frame index, payload write, zero padding
+     - 1,500
+   * - ``drfe_frame_buffer``
+     - adc, dsp
+     - four 2P macros, FIFO pointers, header queue, data-path restart
+     - 1,500
+   * - ``drfe_timetag``
+     - dsp
+     - frame reader, reconciler, fill timer, log write
+     - 2,500
+   * - ``drfe_event_log``
+     - dsp
+     - log macro, read port for the registers
+     - 400
+   * - ``drfe_poly_engine``
+     - dsp
+     - segment tables, forward differences
+     - 4,000
+   * - ``drfe_sample_window``
+     - dsp
+     - sample history, tap selection for both lanes
+     - 1,500
+   * - ``drfe_farrow_lane`` (x2)
+     - dsp
+     - accumulator, branch filters, Horner stages
+     - 2 x 6,000
+   * - ``drfe_rotator``, ``drfe_nco``
+     - dsp
+     - phasor lookup, complex multiply, NCO
+     - 3,500
+   * - ``drfe_phase_detector``, ``drfe_loop_filter``
+     - dsp
+     - residual carrier loop
+     - 1,500
+   * - ``drfe_axi_slave``
+     - cfg
+     - AXI4-Lite slave, register port into clk_dsp
+     - 800
+   * - ``drfe_registers``
+     - dsp
+     - control and status registers, table load, log access
+     - 1,700
+   * - ``drfe_sram_2p_512x32``, ``drfe_sram_1p_512x64``, ``drfe_sram_1p_256x64``, ``drfe_clock_gate``, ``drfe_clock_mux``
+     -
+     - wrappers
+     - macros and root cells
+
+The table sums to about 31,200 cells at ``TAPS`` = 6, the value fixed in the interface specification and its coefficient table.
+Each tap adds about 1,000 cells over both lanes, and the lanes accept ``TAPS`` from 4 to 8 at the same throughput.
+About 900 delay cells at the SRAM inputs and 300 at the clk_cfg to clk_dsp crossing are added at layout (see the derivations).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - port A
+     - port B
+   * - frame buffer 0 to 3
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - write, clk_adc
+     - read, clk_dsp
+   * - segment table 0 and 1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - read and write, clk_dsp
+     -
+   * - event log
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - read and write, clk_dsp
+     -
+
+All macro pins are on the bottom edge, on Metal2.
+The supply pins (``VDD``, ``VDDARRAY``, ``VSS``) are Metal4 stripes across the macro's height, and ``VDDARRAY`` is joined to ``VDD``.
+All writes are whole words, so the bit masks are tied to all ones.
+The ``*_DLY`` pins are tied to 1, as the kit's datasheet requires, and the BIST ports are tied off.
+
+Each read port's data goes straight into a register placed at the macro pins, with nothing else in the path.
+The macro clock pins are balanced with the registers, with no advance, and each switching data, address and control input gets two delay cells for hold, placed in the channel.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reset port
+   * - ``clk_dsp``
+     - 8.333 ns
+     - station-reference PLL
+     - ``dsp_rst_n``
+   * - ``clk_adc``
+     - 8.332 ns (120 MHz plus 1e-4)
+     - digitizer receiver, asynchronous to all others
+     - ``adc_rst_n``
+   * - ``clk_cfg``
+     - 16.667 ns
+     - clk_dsp's PLL, rising edges aligned with clk_dsp
+     - ``cfg_rst_n``
+   * - ``scan_clk``
+     - 40 ns
+     - tester, shift and capture of the clk_cfg registers
+     -
+
+``drfe_pkg`` names each domain's period and reset kind, and the registers of a domain use that one clock and that one reset.
+The resets are active low, asserted asynchronously and released synchronously.
+This is the practice of one named period and reset kind per domain (Clash, New feature: configurable initial values, section Synthesis domains).
+SDC clock names are the port names in all modes.
+
+Clock roots
+~~~~~~~~~~~
+
+Each fast root is a short chain of library cells inside ``drfe_clock_root``, placed next to each other by script.
+From the port the clock passes, in this order:
+
+1. The clock controller's gate, on the free-running clock.
+   It is open in func mode.
+   In test mode it is closed except for the launch and capture pulses, which a counter on the same clock times after ``scan_en`` falls.
+2. The scan mux.
+   It is switched only while both of its inputs are low, because the controller's gate is closed in test mode and the tester holds ``scan_clk`` low around each change of ``test_mode`` or ``scan_en``.
+3. The idle gate, which stops the data-path branch while no pass is armed or running and no table write is pending.
+   ``test_mode`` holds it open.
+4. The tree.
+
+An always-on branch leaves the root between the scan mux and the idle gate.
+It clocks the reset synchronizers, the crossings, the register port, the pass control and the event log.
+clk_cfg's root has the scan mux only.
+
+All other gates are inferred by Yosys from register enables, as ``sg13g2_slgcp_1`` with its SCE pin tied low.
+The scan stage connects all SCE pins to ``scan_en`` before the chains are stitched, so shift reaches all registers.
+The library gate is placed by hand only at the roots, as tools handle gating inferred from register enables better than gating logic written into the design (Clash mailing list, Using a Signal as a Clock, replies on clock gating).
+
+The idle gates and the data-path restart are ordered so that each gated register sees the restart with its clock running:
+
+* At a pass end the restart is asserted at once, and the gates close 16 clk_dsp cycles later, after the restart has reached the clk_adc side.
+* When a pass is armed the gates open. The restart is released at the pass start, but not sooner than 4 clk_dsp cycles after the gates opened.
+* The clk_adc gate enable and the clk_adc restart cross through synchronizers of equal length, so they keep this order.
+* A clk_dsp reset closes the gates at once. The clk_adc side then keeps its state, held in restart, until the next arming opens its clock and the held restart clears it.
+
+Crossings
+~~~~~~~~~
+
+clk_adc is asynchronous to both other clocks, and only clk_dsp exchanges signals with it.
+Each such path passes a two-flop synchronizer or is held data qualified by one (Gray pointers, header queue, reset states, pass state and idle gate enable).
+These paths get ``set_max_delay -ignore_clock_latency 8.0`` and ``set_false_path -hold``.
+The delay bound keeps the bits of one Gray count or held word within one clock period of each other.
+The hold check is cut because the clocks have no phase relation for it to use.
+
+clk_cfg and clk_dsp are related, and their crossings are timed.
+The AXI slave reaches the clk_dsp registers through one write port (request toggle, write flag, word address, 32-bit data) and one read port (response toggle, error flag, 32-bit data), registered on both sides.
+The registers that the data path uses are all in clk_dsp.
+
+Resets
+~~~~~~
+
+Each domain's reset is released through a ``drfe_reset_sync`` on that domain's clock.
+In test mode the reset port drives the domain's registers directly.
+Three reset states are carried into other domains:
+
+* Each fast reset into the other fast domain, where it clears that side of the hand-over.
+  Neither side leaves the restart before both fast domains are out of reset, and the aligner then hunts again.
+* The clk_dsp reset into clk_cfg, taken from the output of the clk_dsp reset synchronizer.
+  While it is asserted the slave holds its ready outputs low and completes an access that it has already accepted with SLVERR.
+* The clk_cfg reset into clk_dsp.
+  While it is asserted the register port copies the slave's request toggle without acting on it.
+
+Across a reset of either side of the register port, the side that was reset takes over the other side's toggle values, so a toggle cleared by the reset is not read as a new request or response.
+What each reset alone does at the ports, and the minimum length of each reset, are given in the interface specification (Resets).
+The length is derived below.
+
+Modes
+~~~~~
+
+The three modes (func, shift, capture) and the test protocol are given in the interface specification (Test modes).
+Each mode has an SDC file in ``constraints/``, and each exception in them carries its reason as a comment.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - side
+     - clock
+     - external delay (ns)
+     - left inside the block (ns)
+   * - digitizer (``adc_*``)
+     - west
+     - clk_adc
+     - input 3.75
+     - 4.33
+   * - station time (``sta_*``)
+     - north
+     - clk_dsp
+     - input 4.2
+     - 3.88
+   * - samples (``out_*``)
+     - east
+     - clk_dsp
+     - output 3.3
+     - 4.78
+   * - configuration (``s_axi_*``)
+     - north
+     - clk_cfg
+     - input and output 9.2
+     - 6.97
+   * - test (``scan_*``, ``test_mode``)
+     - north
+     - scan_clk
+     - input and output 16
+     - 22.8
+
+The last column is the period less the external delay and the setup uncertainty (3% of the period).
+It must hold the port wire, the buffering and the port register's setup or clock-to-output.
+Budgets count from the mean clock arrival at the registers, and the minimum input and output delays are 0.
+Inputs are driven by ``sg13g2_buf_4`` and outputs drive 20 fF.
+Each port has its register next to its pin.
+
+Floorplan
+---------
+
+The outline is 1.6:1 with the long side west to east, sized for 54% utilization (synthesized standard cells plus macros, over the core).
+With about 0.6 mm\ :sup:`2` of cells the core is about 2,180 x 1,360 um.
+This outline is provisional until the first synthesis gives the real cell area, and it is fixed at RTL freeze.
+
+::
+
+                  north pins, 500 to 1,300 um: test, station time, AXI4-Lite
+         +----------------------------------------------------------------------+
+         | frame        reader and       AXI slave        |  event log          |
+         | aligner      reconciler                        |  (pins south)       |
+   adc_* |                                                +---------------------|
+         |  clk_adc root                 clk_dsp root                           |
+         | +----+  +----+ +----+  +----+                                        |
+         | | FB |  | FB | | FB |  | FB |  sample window, Farrow lanes,          | out_*
+         | | 0  |  | 1  | | 2  |  | 3  |  rotator, loop, output registers       |
+         | |    |ch|    | |    |ch|    | +--------------------------------------|
+         | |    |  |    | |    |  |    | | segment table 1, pins south          |
+         | |    |  |    | |    |  |    | | channel with engine read registers   |
+         | |    |  |    | |    |  |    | | segment table 0, pins north          |
+         +----------------------------------------------------------------------+
+
+* South-west: the four frame-buffer macros turned upright (220 um wide, 685 um tall) in two facing pairs.
+  Each pair has its pin edges on an 80 um vertical channel that holds the pair's write registers, read capture registers and hold delay cells, and opens to the north.
+* North-west: the frame aligner next to the digitizer pins (west edge, upper half), then the frame reader and reconciler.
+* South-east: the two segment tables as a facing pair on the south edge, with the engine's read registers in the channel between them.
+* North-east corner: the event log, pins facing south.
+* North center: the AXI slave under its pins, near the log.
+  No macro touches the north edge between 500 and 1,300 um.
+* Center and east: sample window, Farrow lanes, rotator and loop, with the output registers at the middle of the east edge.
+* The clk_dsp root cells sit near the core center, fed from the north port.
+  The clk_adc root sits between the aligner and the frame-buffer channels.
+
+Halos and channel widths are set from the first placement.
+Macros and pins are found by query in the floorplan scripts.
+The west edge holds 35 pins, the east edge 33 and the north edge 194, which is one pin per 4.1 um over the 800 um kept free.
+
+Power
+-----
+
+* Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps over the whole core.
+* The segment tables and the log keep their Metal4 stripes north to south, and the Metal5 straps cross them.
+* The upright frame buffers have west-east Metal4 stripes, parallel to Metal5.
+  A macro grid joins them to TopMetal1 straps through Metal4 to TopMetal1 via stacks.
+  A VDD and VSS strap pair every 70 um or less puts at least three straps of each net over each 220 um wide frame buffer.
+* Straps over macros are placed from each macro's orientation, found by query.
+* The supply pins are the TopMetal1 straps.
+  TopMetal2 is not used, and signals route on Metal2 to Metal5.
+* Static IR drop is at most 3% of the supply on each rail (36 mV at 1.2 V).
+
+Verification plan
+-----------------
+
+A Python reference model in ``model/`` computes the output words, log entries and register values from the input stream, the tables and the register writes, as the interface specification defines them.
+The self-checking testbench in ``tb/`` is written from the specification by someone other than the RTL's author.
+It compares the block with the model word by word.
+The bench runs, twelve in all and under 40 s together, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - stimulus
+     - pass condition
+   * - ``workload``
+     - at least 32 frames at full rate, clk_adc 1e-4 fast, random clock phase
+     - prints ``FIGURE samples_per_cycle`` of at least 1.98, no overflow and no fill, the aligner always finds 1,016 free words at a header end, full-load activity written
+   * - ``idle``
+     - clocks running, no pass armed, register reads
+     - no edge on the gated branches, idle activity written
+   * - ``loop_latency``
+     - phase step in the input
+     - prints ``FIGURE loop_latency_cycles`` of at most 12, and the same run with both gains at zero shows no correction and fails
+   * - ``resets``
+     - each reset alone and all together at the minimum length, in mid-traffic, from random states, at each pointer value, in each cycle of a pointer change and of an AXI access
+     - later frames match the model, accepted accesses all complete, nothing is accepted during a reset, an access in the first cycle after each release completes
+   * - ``missing_frames``
+     - 1, 2 and 4 missing frames in a row at both Doppler extremes
+     - that many fills, no overflow, all later frames delivered
+   * - ``long_dropout``
+     - 80 and 200 missing frames at both Doppler extremes
+     - one fill per missing frame, no overflow after the dropout
+   * - ``sync_loss``
+     - loss of sync and reacquisition, headers reading 1,024, ``adc_valid`` gaps of 63 and 64 cycles inside a payload
+     - sync within two frames, 1,024 rejected, a cut frame padded with zeros, the next frame read from its first word
+   * - ``corrupt_headers``
+     - flipped seconds and frame-number bits, late and duplicate frames, a step back in seconds
+     - at most one fill per frame time, corrupt and late frames logged, the new numbering taken at its second frame
+   * - ``boundaries``
+     - seconds of 117,187 and 117,188 frames with and without their last frame, a 1 PPS edge, a time-tag wrap, a table swap at a pass start
+     - no fill where nothing is missing, one where one frame is, all log fields read back over AXI4-Lite
+   * - ``pass_idle_pass``
+     - passes ended mid-frame by STOP and by a zero-length segment, idle, a new pass
+     - the new pass starts from an empty buffer, a new hunt and an unset expected index
+   * - ``axi_collisions``
+     - each request pair of the interface specification's collision table, invalid addresses
+     - the stated outcome of each pair, SLVERR on invalid addresses
+   * - ``doppler_ramp``
+     - delay ramp at 1e-4 each way across several fraction wraps
+     - output equal to the model sample by sample
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/drfe.toml``.
+The project's checks cover the rest:
+
+* clock controller simulation, with ``scan_en`` and ``test_mode`` edges swept over at least 16 phases of each fast clock (exactly two full pulses per capture, no other edge),
+* scan shift simulation through all chains from the reset state,
+* a four-state (Icarus) simulation in which no control output is unknown after reset,
+* the count of SCE pins not driven by ``scan_en`` (zero) in the floorplan and scan check in CI, which also holds utilization, keep-outs, pin sides, macro orientation, chains and routing layers to this document,
+* ``check_power_grid`` after the grid stage,
+* the idle power ratio from the ``idle`` and ``workload`` activity (at most 15% of full load),
+* clock insertion, skew and clock-pin slew per domain and mode, and TopMetal2 spacing, measured on the final layout.
+
+The review findings and the run or check that covers each are listed in the `design review <design_review.rst>`__.
+
+Derivations
+-----------
+
+Macro area
+~~~~~~~~~~
+
+* Frame buffers: 4 x 685.49 x 219.77 = 4 x 150,650.14 = 602,600.55 um\ :sup:`2`
+* Segment tables: 2 x 784.48 x 191.34 = 2 x 150,102.40 = 300,204.81 um\ :sup:`2`
+* Event log: 784.48 x 118.78 = 93,180.53 um\ :sup:`2`
+
+The sum is 995,985.89 um\ :sup:`2`, so 995,986 um\ :sup:`2` (0.996 mm\ :sup:`2`).
+
+Core outline
+~~~~~~~~~~~~
+
+With about 0.6 mm\ :sup:`2` of standard cells (31,200 cells at about 19 um\ :sup:`2` on average) the core needs (0.996 + 0.6) / 0.54 = 2.956 mm\ :sup:`2`.
+At 1.6:1 the width is sqrt(2.956 x 1.6) = 2.175 mm and the height 2.175 / 1.6 = 1.359 mm.
+Rounded to 2,180 x 1,360 um the core is 2.965 mm\ :sup:`2` and the utilization 53.8%.
+The 1,200 delay cells added at layout (about 0.02 mm\ :sup:`2`) are not counted.
+The cell area is an estimate, so the outline stays provisional until the first synthesis and is fixed at RTL freeze.
+
+Frame index and log
+~~~~~~~~~~~~~~~~~~~
+
+The seconds field has 30 bits, so ``s * 117188 + f`` stays below 2^30 x 117,188 = 1.26e14, which is under 2^47 and fits the 48-bit index.
+The log's 32-bit time tag wraps every 2^32 / 120 MHz = 35.8 s, and the 17-bit frame number holds up to 131,071, above the largest frame number 117,187.
+
+Frame buffer and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is 1,024 words, 8 of header and 1,016 of payload.
+The reader spends one clk_dsp cycle per payload word, so it is busy 1,016 of every 1,024 cycles.
+With clk_adc 1e-4 fast a frame arrives every 1,024 x (1 - 1e-4) = 1,023.9 clk_dsp cycles, so Doppler takes 0.1 cycle per frame and 7.9 spare cycles per frame remain.
+The header check and the pointer crossing (two synchronizer flops and the Gray register, 3 to 4 cycles) fit in them, so in steady state the reader trails the writer by a few words.
+
+The buffer holds 2,048 words, two payloads and 16 words.
+A frame is written only if 1,016 words are free at the end of its header.
+If the reader starts a frame ``L`` cycles after its header end, it has read 1,024 - ``L`` words of it by the next header end, while all 1,016 have been written.
+The buffer then holds ``L`` - 8 words, and the next frame fits while ``L`` - 8 <= 2,048 - 1,016, that is ``L`` <= 1,040 cycles.
+At that lag at most two headers wait in the queue, which has four entries.
+Each later frame gives back 7.9 cycles of lag.
+
+At full rate the output carries 1,016 pairs per 1,024 clk_dsp cycles, 2 x 1,016 / 1,024 = 1.984 samples per cycle (1.9846 with clk_adc 1e-4 fast, 1.9842 with it 1e-4 slow).
+Against the target of 1.98 the difference is 0.0044 samples per cycle.
+Over the workload's 32 frames (32,768 cycles) that is 143 samples, or 72 cycles, for pipeline fill at the edges of the measurement window.
+
+Fill timer
+~~~~~~~~~~
+
+The fill for the ``n``-th missing frame after a received header comes ``1024 n + 16 + (n >> 3)`` cycles after that header reached the queue.
+The missing frame would have arrived ``1024 n`` cycles after it, give or take 0.1 ``n`` cycles of Doppler drift.
+
+* With clk_adc 1e-4 slow, frames arrive late by 0.1 ``n``.
+  The fill still comes 16 + ``n``/8 - 0.1 ``n`` cycles after the frame's time, at least 15.3 cycles (at ``n`` = 7), and the margin grows by about 0.02 cycle per frame.
+  That covers the crossing jitter of the header queue (one or two cycles), so a frame that is only late by drift is not filled as missing.
+* With clk_adc 1e-4 fast, frames arrive early by 0.1 ``n``.
+  After ``n`` missing frames the last fill ends at ``1024 n + 16 + n/8 + 1016`` cycles, and the next real header reaches the queue at 1,024 (``n`` + 1) - 0.1 (``n`` + 1).
+  The reader starts that frame 8 + ``n``/8 + 0.1 (``n`` + 1) cycles late, plus about 4 cycles of crossing.
+  This lag is 30 cycles after 80 missing frames and 58 after 200.
+
+The lag stays within the buffer's 1,040 cycles for dropouts of up to 4,520 frames (38.6 ms) at the fast extreme.
+A longer dropout would make frames after it overflow until the lag has been given back.
+The fills do not accumulate lag, because each is timed from the last received header and not from the fill before it.
+
+Reset minimum length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until each domain that depends on it has seen it and acted on it.
+The longest chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - ns
+   * - a fast reset seen on the other fast side (two-flop synchronizer and phase)
+     - 3 of that clock
+     - 25
+   * - that side clears its pointer and header queue
+     - 1
+     - 8
+   * - the cleared pointer crosses back
+     - 3
+     - 25
+   * - hand-over chain in total
+     - 7 fast cycles
+     - 58
+   * - the clk_dsp reset seen in clk_cfg
+     - 3 clk_cfg
+     - 50
+   * - the slave answers a cut access with SLVERR
+     - 2 clk_cfg
+     - 33
+   * - register port chain in total
+     - 5 clk_cfg cycles
+     - 83
+
+The clk_cfg reset reaches clk_dsp in 3 clk_dsp cycles (25 ns).
+We set the minimum to 16 clk_cfg cycles (267 ns, 32 fast cycles), about three times the longest chain, with all three clocks running.
+The margin also covers a reset that begins while a pointer change is still in its synchronizer.
+
+SRAM read setup
+~~~~~~~~~~~~~~~
+
+At the slow corner with the lightest load the kit's models give a read access of 6.56 ns (2P 512x32) and 6.42 ns (1P 512x64), against the 8.333 ns period.
+The register at the macro pins adds about 0.01 ns of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ns)
+     - 2P 512x32
+     - 1P 512x64
+   * - period
+     - 8.333
+     - 8.333
+   * - read access at the slow corner
+     - 6.57
+     - 6.43
+   * - 5% OCV on the access
+     - 0.33
+     - 0.32
+   * - setup uncertainty (3%)
+     - 0.25
+     - 0.25
+   * - capture register setup
+     - 0.20
+     - 0.20
+   * - pin to register wire
+     - 0.05
+     - 0.05
+   * - slack with balanced clocks
+     - 0.93
+     - 1.08
+
+The log macro reads in 5.16 ns and keeps about 2.4 ns.
+No logic fits in these paths, so the read data goes straight into a register at the pins.
+If the macro clock arrived at the far end of the 0.6 ns skew window after its register's, 0.33 ns would remain on the frame buffers.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ns)
+     - data, slow
+     - address, slow
+     - fast
+   * - hold requirement at the macro
+     - 1.03
+     - 0.85
+     - 0.40
+   * - hold uncertainty
+     - 0.05
+     - 0.05
+     - 0.05
+   * - launch clock-to-output
+     - 0.38
+     - 0.38
+     - 0.15
+   * - slack without delay cells
+     - -0.70
+     - -0.52
+     - -0.30
+   * - two ``sg13g2_dlygate4sd3_1``
+     - 1.1
+     - 1.1
+     - 0.5
+   * - 5% OCV on the launch path and delay cells
+     - 0.07
+     - 0.07
+     - 0.03
+   * - slack with them
+     - 0.33
+     - 0.51
+     - 0.17
+
+Advancing the macro clock by 0.3 ns would still leave about -0.4 ns at the slow corner, and the advance cannot grow inside the 0.6 ns skew window.
+So the macro clocks are balanced, and the delay goes into the data.
+The seven macros have about 440 switching inputs (bit masks, ``*_DLY`` and unused write ports are constant), so about 900 delay cells go into the channels.
+At the slow corner the two cells add 1.1 ns to paths that start at a register in the channel, and the macro's address and data setup is negative, so setup is not at risk.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is at most 2.7 ns on clk_dsp and clk_adc at the slow corner in all modes, to match the neighboring blocks.
+With one cell in six a register, clk_dsp has about 5,000 sinks.
+At the fanout limit of 8, which applies to clock buffers too, four levels reach 4,096 sinks, so the tree needs five.
+Our estimate at the slow corner, from the library's delays at light load, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ns
+   * - port and input wire
+     - 0.10
+   * - controller gate
+     - 0.30
+   * - scan mux
+     - 0.35
+   * - idle gate
+     - 0.30
+   * - five levels, one of them an inferred enable gate
+     - 1.35
+   * - wire from the core center to the farthest sinks
+     - 0.15
+   * - total
+     - 2.55
+
+That leaves 0.15 ns, so the three root cells sit together at the core center and the upper levels use strong buffers.
+clk_adc has about 500 sinks and three levels, about 2.0 ns.
+Skew is at most 0.6 ns per domain over all sinks, the macro clock pins included.
+clk_cfg's mean arrival is kept within 0.3 ns of clk_dsp's.
+
+Loop latency
+~~~~~~~~~~~~
+
+The loop must close within 12 clk_dsp cycles, from a sample entering the rotator to the first sample rotated by the phase that it produced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - rotator (8-bit multiplies, sum, rounding and saturation)
+     - 3
+   * - phase detector (sign products and sum)
+     - 3
+   * - loop filter (gain multiplies and integrator)
+     - 2
+   * - NCO and phasor lookup
+     - 3
+   * - spare
+     - 1
+   * - total
+     - 12
+
+The first eleven cycles are the 11 pairs of the interface specification.
+With the output running without gaps the bench sees 11 cycles at ``out_data``.
+The spare cycle can take one more register where placement needs it.
+
+Hold at the clk_cfg and clk_dsp crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_cfg and clk_dsp enter at separate ports, so the crossing gets no common-path credit and the 5% derate falls on both whole insertions.
+At 2.7 ns that is 0.135 ns on each side, 0.27 ns in all.
+With up to 0.3 ns between the mean arrivals and the hold uncertainty of 0.05 ns, the data must cover 0.62 ns before local skew.
+The launch register's clock-to-output (0.15 ns) and the capture register's negative hold requirement (-0.14 ns) at the fast corner cover 0.29 ns of it.
+With local skew of 0 to 0.6 ns on top, each crossing bit needs about 0.3 to 0.9 ns of added delay, which is one to three ``sg13g2_dlygate4sd3_1`` at that corner.
+The crossing has about 80 bits (44 towards clk_dsp, 34 back, and the two reset states), so we budget about 300 delay cells.
+The added delay is at most about 2.5 ns at the slow corner, well inside the 8.333 ns from a clk_cfg edge to the next clk_dsp edge.
