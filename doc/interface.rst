@@ -263,7 +263,7 @@ No fill is made before the first header after a data-path restart.
 
 Fills follow the last received frame's time, not each other, so after a gap the reader lags the stream by at most ``16 + n/8 + 0.1 n`` cycles for ``n`` missing frames at the Doppler extremes.
 The buffer's slack covers that up to about 4,500 missing frames (38 ms).
-A longer gap can cost frames to overflow after it, and reception then recovers by itself at 8 cycles a frame.
+A longer gap can cost frames to overflow after it, and reception then recovers by itself at about 3 cycles a frame (the reader spends about 5 cycles between frames).
 A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame.
 
 Event log
@@ -614,7 +614,7 @@ After a release, the first AXI access may be presented in the first clk_cfg cycl
    * - ``adc_rst_n``
      - Clears the aligner and the write side of the frame buffer, and restarts the data path on the clk_dsp side as well. A running pass keeps running; output resumes with the next frame that is found. Registers, tables and the log keep their contents.
    * - ``dsp_rst_n``
-     - Resets every clk_dsp register: the pass is idle, registers take their reset values, table 0 is live, counters clear. The clk_adc side of the hand-over is cleared. The AXI slave holds ``awready``, ``wready`` and ``arready`` low while it lasts, and completes an access already accepted with SLVERR.
+     - Resets every clk_dsp register: the pass is idle, registers take their reset values, table 0 is live, counters clear. The clk_adc side of the hand-over is cleared. The AXI slave holds ``awready``, ``wready`` and ``arready`` low while it lasts. An accepted access that clk_dsp had already served is answered with its result, and one that the reset cut off is answered with SLVERR.
    * - ``cfg_rst_n``
      - Resets the AXI slave. A register access that reached clk_dsp is finished there and its response is discarded. The pass, registers and data path carry on.
 
