@@ -2,12 +2,25 @@ import math
 import os
 import re
 
-TAPS = 6
 LOOP_LATENCY = 11
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def package_taps(path=None):
+    """Read TAPS from the block's package, the one place it is set."""
+    path = path or os.path.join(ROOT, "rtl", "drfe_pkg.sv")
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*localparam int TAPS = (\d+);", line)
+            if found:
+                return int(found.group(1))
+    raise ValueError(f"{path}: no TAPS setting")
+
+
+TAPS = package_taps()
 
 
 def signed(value, bits):
