@@ -440,6 +440,7 @@ At its end the data path is held restarted until the next pass starts.
      - idle
 
 CONTROL.ARM in the armed or running state does nothing.
+A CONTROL write with both bits set applies STOP first, then ARM.
 If a pass ends in the same cycle as an ARM write reaches clk_dsp, the pass ends first, and the new pass is armed.
 If STOP and the start fall in the same cycle, the pass does not start.
 
@@ -452,6 +453,7 @@ Registers
 Byte addresses, 32-bit registers.
 A write of any other address gets SLVERR, as does a read, which returns 0.
 ``s_axi_wstrb`` is not used: every write writes the whole register.
+A write to a read-only register is answered OKAY and changes nothing, and a read of a write-only register returns 0 with OKAY.
 Counters reset at a pass start and wrap.
 
 .. list-table::
@@ -614,7 +616,7 @@ After a release, the first AXI access may be presented in the first clk_cfg cycl
    * - ``adc_rst_n``
      - Clears the aligner and the write side of the frame buffer, and restarts the data path on the clk_dsp side as well. A running pass keeps running; output resumes with the next frame that is found. Registers, tables and the log keep their contents.
    * - ``dsp_rst_n``
-     - Resets every clk_dsp register: the pass is idle, registers take their reset values, table 0 is live, counters clear. The clk_adc side of the hand-over is cleared. The AXI slave holds ``awready``, ``wready`` and ``arready`` low while it lasts. An accepted access that clk_dsp had already served is answered with its result, and one that the reset cut off is answered with SLVERR.
+     - Resets every clk_dsp register: the pass is idle, registers take their reset values, table 0 is live, counters clear. The clk_adc side of the hand-over is cleared. The AXI slave holds ``awready``, ``wready`` and ``arready`` low while it lasts. An accepted access whose answer clk_cfg has already taken (two clk_cfg cycles after clk_dsp served it) is answered with its result, and any other accepted access is answered with SLVERR.
    * - ``cfg_rst_n``
      - Resets the AXI slave. A register access that reached clk_dsp is finished there and its response is discarded. The pass, registers and data path carry on.
 
@@ -651,6 +653,7 @@ Test modes
      - ``scan_clk``
 
 In test mode each reset port drives its domain's registers directly.
-``scan_clk`` must be held low from 4 cycles of the slower fast clock before to 4 cycles after any change of ``test_mode`` or ``scan_en``.
+``scan_clk`` must be held low from 100 ns before to 100 ns after any change of ``test_mode`` or ``scan_en``.
+That covers the synchronizers that move each root's scan mux (up to about 50 ns on the clk_cfg root, which samples ``test_mode`` on the falling edge of clk_cfg).
 In capture, each fast clock's controller issues exactly two full pulses of its own clock, starting 4 to 6 of its cycles after it sees ``scan_en`` fall, and no other pulse.
 It issues none in shift and none at a change of ``test_mode`` or ``scan_en``.

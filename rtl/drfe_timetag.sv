@@ -104,6 +104,7 @@ module drfe_timetag (
   // remaining = 1024 n + 16 + (n >> 3) - T - 1, kept as a difference so that a
   // dropout of any length needs no wide counter. T counts from the take of any
   // header, and the timer is loaded at the apply, five cycles later.
+  logic                   taken_fill;
   logic [TIMER_WIDTH-1:0] remaining;
   logic [2:0]             fill_phase;  // n mod 8
   logic                   timer_start;
@@ -130,7 +131,6 @@ module drfe_timetag (
   end
 
   // TAKEN HEADER OR FILL
-  logic                   taken_fill;
   logic [INDEX_WIDTH-1:0] taken_index;
   logic [16:0]            taken_frame;
   logic [10:0]            taken_address;
