@@ -298,7 +298,7 @@ Sample stream and resampler (clk_dsp)
 The sample stream ``x[k]``, ``k = 0, 1, ...``, is the concatenation of the handed-over frames and fills since the last data-path restart.
 The resampler produces output pairs ``m = 0, 1, ...``; pair ``m`` is word ``m`` at ``out_data``.
 Lane 0 makes sample 0 of each pair and lane 1 sample 1.
-``TAPS`` is 6.
+``TAPS`` is 4, set in ``drfe_pkg`` (the lanes accept 4 to 8 at the same throughput).
 
 Segment tables
 ~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ package drfe_pkg;
   localparam reset_kind_t CFG_RESET_KIND = RESET_ASYNC_LOW_SYNC_RELEASE;
 
   // DATA PATH SIZES
-  localparam int TAPS = 6;
+  localparam int TAPS = 4;
   localparam int SAMPLE_WIDTH = 8;
   localparam int WORD_WIDTH = 32;
   localparam int FRAME_WORDS = 1024;
