@@ -16,7 +16,7 @@ OKAY, SLVERR = 0, 2
 OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_STRICT, OP_RESET, OP_PPS, OP_PPS_CHECK = 1, 2, 3, 4, 5, 6, 7
 OP_LOG_CHECK, OP_PAIR_COUNT, OP_LOG_SWEEP, OP_RECORD_BIT, OP_RECORD_SEGMENT = 8, 9, 10, 11, 12
 OP_CHECK_STEP, OP_CHECK_ONE, OP_FIGURE_RATE, OP_FIGURE_LOOP, OP_ACCESS_RESET, OP_NOTE = 13, 14, 15, 16, 17, 18
-OP_READ_EITHER, OP_RECORD_BELOW, OP_BOTH = 19, 20, 21
+OP_READ_EITHER, OP_RECORD_BELOW, OP_BOTH, OP_TEST_MODE = 19, 20, 21, 22
 OP_END = 0xFF
 
 # ADC OPCODES
@@ -413,6 +413,11 @@ class Builder:
             return units[-1 - back].number if len(units) > back else units[-1].number
 
         self.op(OP_PPS_CHECK, 0, lambda e: candidate(e, 0), lambda e: candidate(e, 1), cost=3 * ACCESS_CYCLES)
+
+    def test_mode_pps(self, captures):
+        """Test mode with scan_clk low and PPS pulses in shift: PPS_TIME must keep its value."""
+        span_ns = 300 + 500 + 300 + 500 + captures * (400 + 300 + 500) + 200 + 300
+        self.op(OP_TEST_MODE, captures, cost=math.ceil(span_ns * 1000 / self.dsp_period) + 4 * ACCESS_CYCLES + 2)
 
     def pair_count(self):
         self.op(OP_PAIR_COUNT, 0, cost=ACCESS_CYCLES)

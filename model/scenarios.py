@@ -177,6 +177,8 @@ def idle():
     b.read(LOG_COUNT, 0)
     b.read(PAIR_COUNT, 0)
     b.op(bs.OP_PPS_CHECK, 0, 0, 0, cost=3 * bs.ACCESS_CYCLES)
+    b.test_mode_pps(3)
+    b.read(ID, ID_VALUE)
     b.wait(b.cursor + 3000)
     b.read(STATUS, 0)
     b.watchdog = b.cursor + 3000
@@ -470,7 +472,7 @@ def sync_loss():
 def corrupt_headers():
     b = Builder("corrupt_headers", adc_period_ps=8332, adc_phase_ps=3533, sta_start=0x0000_0600_0000_0000, seed=61)
     prologue(b)
-    start, source = one_pass(b, long_table(97 * PAYLOAD_WORDS, 61), (10, 1), 300, 2000, 117176, 61)
+    start, source = one_pass(b, long_table(106 * PAYLOAD_WORDS, 61), (10, 1), 300, 2000, 117176, 61)
     MISSING = None
 
     def second_frames(seconds, first, last):
@@ -498,6 +500,8 @@ def corrupt_headers():
     plan += second_frames(2001, 117182, 117187) + [MISSING] + second_frames(2002, 1, 4)
     # a new reference epoch restarts the numbering lower, then frame 0 of a second is missing after 117,186
     plan += second_frames(4, 117182, 117186) + [MISSING] + second_frames(5, 1, 6)
+    # a jump to an index with bit 38 set, whose frames then carry E + 1 into bit 24 (an even upper part)
+    plan += second_frames(2345757, 112840, 112848)
 
     for item in plan:
         payload = source.payload()
@@ -508,7 +512,7 @@ def corrupt_headers():
         b.adc_frame(vdif_header(seconds, number), payload)
 
     end = b.adc_now() + 7 * FRAME
-    finish_pass(b, 0, int(end), 80)
+    finish_pass(b, 0, int(end), 89)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
@@ -922,10 +926,13 @@ def doppler_ramp():
     finish_pass(b, 0, first + 42 * FRAME, 44)
 
     # fast and accelerating delay, a phase chirp
-    fast_table = [(2000, frac(0.37), 0, 0, frac(0.25), frac(0.01)),
-                  (2000, frac(-0.41), 0, 0, frac(0.5), frac(-0.013), frac(1e-6)),
-                  (3000, 0, frac(2.5e-4), frac(-1e-7), frac(0.75), frac(0.002), frac(-2e-6), frac(1e-9)),
-                  (1500, frac(0.49), 0, 0, 0, frac(0.5)),
+    # The phase offset puts the odd phase of pair 17 within 128 units below a phasor step, where
+    # only the carry from the low bits of the loop frequency moves the phasor.
+    offset = 0x7FD4_ED90
+    fast_table = [(2000, frac(0.37), 0, 0, frac(0.25) + offset, frac(0.01)),
+                  (2000, frac(-0.41), 0, 0, frac(0.5) + offset, frac(-0.013), frac(1e-6)),
+                  (3000, 0, frac(2.5e-4), frac(-1e-7), frac(0.75) + offset, frac(0.002), frac(-2e-6), frac(1e-9)),
+                  (1500, frac(0.49), 0, 0, offset, frac(0.5)),
                   (0,)]
     b.load_segments(fast_table)
     b.write(LOOP_GAIN, 200 | 90 << 8)

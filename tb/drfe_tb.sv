@@ -41,6 +41,7 @@ module drfe_tb;
   localparam logic [7:0] OP_READ_EITHER = 8'h13;
   localparam logic [7:0] OP_RECORD_BELOW = 8'h14;
   localparam logic [7:0] OP_BOTH = 8'h15;
+  localparam logic [7:0] OP_TEST_MODE = 8'h16;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // REGISTER MAP
@@ -893,6 +894,57 @@ module drfe_tb;
     axi_idle();
   endtask
 
+  // TEST MODES
+  // With scan_clk held low the fast-domain registers get no pulse in shift or at a mode change,
+  // and two in each capture. So a PPS pulse that comes and goes in shift, or in capture before
+  // any fall of scan_en, is never seen, and PPS_TIME keeps its value.
+  task automatic pps_pulse();
+    pps_level = 1'b1;
+    #200.0;
+    pps_level = 1'b0;
+    #300.0;
+  endtask
+
+  task automatic do_test_mode(input int captures);
+    logic [31:0] time_low;
+    logic [31:0] time_high;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] pps_before;
+    read_checked(REG_PPS_TIME_LO, time_low, 0, 0, OKAY, 1'b0, 1'b0);
+    read_checked(REG_PPS_TIME_HI, time_high, 0, 0, OKAY, 1'b0, 1'b0);
+    pps_before = pps_sta;
+    axi_idle();
+
+    // capture without a fall of scan_en, then shift, then captures between shifts
+    test_mode = 1'b1;
+    #300.0;
+    pps_pulse();
+    scan_en = 1'b1;
+    #300.0;
+    pps_pulse();
+    for (int n = 0; n < captures; n++) begin
+      scan_en = 1'b0;
+      #400.0;
+      scan_en = 1'b1;
+      #300.0;
+      pps_pulse();
+    end
+
+    // back to functional mode through capture
+    scan_en = 1'b0;
+    #200.0;
+    test_mode = 1'b0;
+    #300.0;
+    pps_sta = pps_before;
+    cfg_next();
+    read_checked(REG_PPS_TIME_LO, low, 0, 0, OKAY, 1'b0, 1'b0);
+    read_checked(REG_PPS_TIME_HI, high, 0, 0, OKAY, 1'b0, 1'b0);
+    if (low != time_low || high[15:0] != time_high[15:0])
+      fail($sformatf("PPS_TIME 0x%04h%08h after PPS pulses in test mode, 0x%04h%08h before: clk_dsp pulsed outside capture",
+                     high[15:0], low, time_high[15:0], time_low));
+  endtask
+
   task automatic do_figure_rate(input int ordinal);
     int first;
     int count;
@@ -1038,6 +1090,7 @@ module drfe_tb;
         OP_FIGURE_LOOP: do_figure_loop(int'(argument));
         OP_ACCESS_RESET: do_access_reset(argument);
         OP_NOTE: $display("note %0d at cycle %0d", argument, dsp_cycle);
+        OP_TEST_MODE: do_test_mode(int'(argument[7:0]));
         OP_END: begin
           finish_run();
           return;
