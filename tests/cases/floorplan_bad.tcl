@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 # A frame buffer turned back to its own orientation, pins to the south
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
     break
   }
 }

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] libraries.tcl]
+read_verilog $::env(FLOW_BUILD)/1_synth.v
+link_design drfe
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TIE CELLS AND ABC BUFFERS
+# Each constant input gets a tie cell of its own, ahead of buffer removal so that no tie drives a buffer tree.
+# Synthesis buffers fanout for its own delay model, and placement repairs it from real positions instead.
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+remove_buffers
+
+# OUTLINE
+# The core holds the synthesized cells and the macros at the planned utilization, and the die is 1.6 times as
+# wide as it is tall. Rows are 3.78 um and sites 0.48 um, so the core is rounded to them.
+set utilization 0.54
+set aspect 1.6
+set margin_x 10.08
+set margin_y 11.34
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
+set constant [expr {4 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / 0.48) * 0.48}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / 3.78) * 3.78}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TRACKS
+# Metal1 to Metal5 get the cells' own grid (0.48 um across, 0.42 um up) in place of the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+# Frame buffers stand upright in the south-west as two facing pairs, pins towards an 80 um channel. Their backs
+# meet across a gap that the halos fill. The segment tables face each other over their own channel in the
+# south-east, and the event log takes the north-east corner with its pins to the south.
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc snap {value origin pitch rounding} {
+  set steps [tcl::mathfunc::$rounding [expr {($value - $origin) / $pitch}]]
+  return [expr {$origin + $steps * $pitch}]
+}
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set halo 10.0
+set frame_channel 80.0
+set segment_channel 60.0
+
+set frame_buffers [macros_of $block RM_IHPSG13_2P_512x32_c2_bm_bist]
+set frame_width [expr {[[[$block findInst [lindex $frame_buffers 0]] getMaster] getHeight] / double($dbu)}]
+set x $core_left
+foreach name $frame_buffers orientation {R90 MXR90 R90 MXR90} gap [list $frame_channel [expr {2 * $halo}] $frame_channel 0] {
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
+  set x [snap [expr {$x + $frame_width + $gap}] $core_left 0.48 ceil]
+}
+
+set segment_tables [macros_of $block RM_IHPSG13_1P_512x64_c2_bm_bist]
+set segment_master [[$block findInst [lindex $segment_tables 0]] getMaster]
+set segment_width [expr {[$segment_master getWidth] / double($dbu)}]
+set segment_height [expr {[$segment_master getHeight] / double($dbu)}]
+set x [snap [expr {$core_right - $segment_width}] $core_left 0.48 floor]
+set upper [snap [expr {$core_bottom + $segment_height + $segment_channel}] $core_bottom 3.78 ceil]
+place_macro -macro_name [lindex $segment_tables 0] -location [list $x $core_bottom] -orientation MX -exact
+place_macro -macro_name [lindex $segment_tables 1] -location [list $x $upper] -orientation R0 -exact
+
+set event_log [lindex [macros_of $block RM_IHPSG13_1P_256x64_c2_bm_bist] 0]
+set log_master [[$block findInst $event_log] getMaster]
+set x [snap [expr {$core_right - [$log_master getWidth] / double($dbu)}] $core_left 0.48 floor]
+set y [snap [expr {$core_top - [$log_master getHeight] / double($dbu)}] $core_bottom 3.78 floor]
+place_macro -macro_name $event_log -location [list $x $y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# HALOS
+# Rows under the macros and their halos are removed, so no cell sits against a macro edge.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+write_db $::env(FLOW_BUILD)/2_floorplan.odb
