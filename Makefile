@@ -18,11 +18,14 @@ vectors:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
 -include flow/flow.mk
 -include tests/sims.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench
+ci: function sims flow-ci
 
 # SIGN-OFF
 signoff:
