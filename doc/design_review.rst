@@ -62,7 +62,7 @@ Each row names the bench run (``test=NAME``) or the check that covers it.
      - Gates inferred by Yosys were ``sg13g2_lgcp_1`` (no test pin) or ``sg13g2_slgcp_1`` with SCE tied low, so in shift no register behind a closed gate got a clock.
      - high
      - Yosys infers ``sg13g2_slgcp_1``, and the scan stage connects all SCE pins to ``scan_en`` before stitching.
-     - scan shift simulation, SCE pin count in the floorplan check
+     - SCE pin count in the floorplan check (every gate on the scan_clk path; the two clock-controller gates ahead of the scan muxes keep SCE low on purpose), scan shift simulation (not yet written)
    * - 10
      - Turned upright, the frame-buffer macros' Metal4 supply stripes run west to east, parallel to the Metal5 straps, so four macros were left unconnected.
      - high
@@ -87,7 +87,7 @@ Each row names the bench run (``test=NAME``) or the check that covers it.
      - After 80 missing frames, fills chained 1,040 cycles apart fell behind frames that arrive every 1,024. Frame 81 started 1,272 cycles late, frame 83 overflowed, and every third frame after it was lost until reset.
      - high
      - Each fill is timed from the last received header, ``1024 n + 16 + (n >> 3)`` cycles for the ``n``-th, so fills keep the missing frames' times.
-     - ``test=long_dropout`` (80 and 200 missing frames at both Doppler extremes)
+     - ``test=long_dropout`` (80 missing frames with clk_adc 1e-4 fast, 200 with it 1e-4 slow)
    * - 15
      - A second holds 117,187.5 frames, so seconds alternate between 117,187 and 117,188 frames. With a constant stride one boundary gave two frames the same index (about 63 good frames lost every two seconds), and the other left a gap that was filled though nothing was missing.
      - high
@@ -111,7 +111,7 @@ Each row names the bench run (``test=NAME``) or the check that covers it.
    * - 19
      - A clk_dsp reset during an AXI4-Lite read cleared the request in clk_dsp while the slave waited for its data, so ``s_axi_rvalid`` never rose and the master hung. A write that arrived during the reset was lost.
      - high
-     - The clk_dsp reset state is carried into clk_cfg. The slave holds its ready outputs low while it lasts and completes an accepted access with SLVERR. A clk_cfg reset alone discards the pending response.
+     - The clk_dsp reset state is carried into clk_cfg. The slave holds its ready outputs low while it lasts and answers an accepted access whose answer it had not yet taken with SLVERR. A clk_cfg reset alone discards the pending response.
      - ``test=resets``
 
 The reviewers also recomputed, and found sound, the macro area (995,986 um\ :sup:`2`), the outline for 54% utilization, the north pin count against the span kept free of macros, the SRAM read setup and the clk_dsp insertion delay at the slow corner, the throughput target (1.984 samples per cycle against 1.98) and the idle power ratio.

@@ -120,8 +120,11 @@ Macros and library cells are instantiated through wrappers.
      - wrappers
      - macros and root cells
 
-The table sums to about 31,200 cells at ``TAPS`` = 6, the value fixed in the interface specification and its coefficient table.
-Each tap adds about 1,000 cells over both lanes, and the lanes accept ``TAPS`` from 4 to 8 at the same throughput.
+The table sums to about 31,200 cells at ``TAPS`` = 6, as planned.
+The first synthesis gave about 47,900 logic cells at ``TAPS`` = 6, mostly because each Farrow lane came to about 13,500 cells: its six Horner products are exact to the widths of the interface specification.
+A tap costs about 1,100 cells over both lanes, so ``TAPS`` = 4 is the value within 4 to 8 nearest 31,000 cells, and ``drfe_pkg`` sets it (45,101 logic cells).
+The lanes accept ``TAPS`` from 4 to 8 at the same throughput.
+The cells per unit are recorded in ``runs/synthesis.rst``.
 About 900 delay cells at the SRAM inputs and 300 at the clk_cfg to clk_dsp crossing are added at layout (see the derivations).
 
 Memories
@@ -343,8 +346,9 @@ The west edge holds 35 pins, the east edge 33 and the north edge 194, which is o
 Power
 -----
 
-* Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps over the whole core.
-* The segment tables and the log keep their Metal4 stripes north to south, and the Metal5 straps cross them.
+* Metal1 follow-pin rails and TopMetal1 vertical straps (2.2 um wide, 60 um pitch) over the whole core.
+  The plan had Metal5 horizontal straps over the rows as well, but pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179), so the rails join the TopMetal1 straps directly.
+* The segment tables and the log keep their Metal4 stripes north to south, and Metal5 straps over them cross those stripes.
 * The upright frame buffers have west-east Metal4 stripes, parallel to Metal5.
   A macro grid joins them to TopMetal1 straps through Metal4 to TopMetal1 via stacks.
   A VDD and VSS strap pair every 70 um or less puts at least three straps of each net over each 220 um wide frame buffer.
@@ -437,7 +441,9 @@ With about 0.6 mm\ :sup:`2` of standard cells (31,200 cells at about 19 um\ :sup
 At 1.6:1 the width is sqrt(2.956 x 1.6) = 2.175 mm and the height 2.175 / 1.6 = 1.359 mm.
 Rounded to 2,180 x 1,360 um the core is 2.965 mm\ :sup:`2` and the utilization 53.8%.
 The 1,200 delay cells added at layout (about 0.02 mm\ :sup:`2`) are not counted.
-The cell area is an estimate, so the outline stays provisional until the first synthesis and is fixed at RTL freeze.
+The cell area was an estimate.
+The first synthesis at ``TAPS`` = 4 gave 671,896 um\ :sup:`2` of cells, and the floorplan stage computes the outline from it: a core of 2,231.04 x 1,383.48 um in a die of 2,251.20 x 1,406.16 um (aspect 1.601) at 54.04% utilization.
+The outline is fixed at RTL freeze.
 
 Frame index and log
 ~~~~~~~~~~~~~~~~~~~
