@@ -22,6 +22,7 @@ Figures come from the runs in [runs/runs.rst](runs/runs.rst).
 | output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, function-1 at 3fdbb76 |
 | loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, function-1 at 3fdbb76 |
 | bench runs passing | 12 of 12 | 12 of 12 | function-1 at 3fdbb76 |
+| RTL lines and branches covered by the bench | at least 90% each | 99.5% and 98.4% | coverage run at 5b0333a |
 | mutants caught, all modules | at least 85% of 30 | 83% (25 of 30), open | function-1 at 3fdbb76 |
 | mutants caught, control logic | at least 70% of 20 | 80% (16 of 20) | function-1 at 3fdbb76 |
 | logic cells after synthesis (no ABC buffers) | planned 62,000 (locked), 31,000 estimated | 45,101 at `TAPS` = 4 | place-1 at 3fdbb76 |
@@ -50,7 +51,6 @@ Open:
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
 - The worst placed paths start at the polynomial engine's `loaded` control (`increment1`, `b1_next`, `b2_next`) and at the sample window's `enough` test; they meet the placement target but should be pipelined before the tree.
 - The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The rails join TopMetal1 straps directly; Metal5 straps run over the segment tables and the log only.
-- Coverage is not yet in CI; it joins at RTL freeze.
 
 The locked planned size (`cells = 62000`) is twice the requirements' estimate of about 31,000 cells.
 The design has 45,101 logic cells at `TAPS` = 4, which is within the size check under either figure.
@@ -63,7 +63,7 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: `signoff run --only lock,design,bench,mutants`, `make sims`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command of `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants,size`, `make sims`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make sims` | clock controller sweep and four-state reset simulation |
 | `make place` | synthesis and the flow stages through placement, each into `build/flow/` |
