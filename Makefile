@@ -25,7 +25,8 @@ function:
 -include tests/sims.mk
 
 # CONTINUOUS INTEGRATION
-ci: function sims flow-ci
+# The size check reads the synthesized netlist, so the flow runs before the function checks.
+ci: sims flow-ci function
 
 # SIGN-OFF
 signoff:
