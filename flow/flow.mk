@@ -118,3 +118,82 @@ flow-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out $(FLOW_BUILD)/early
 
 flow-ci: check-floorplan flow-early
+
+# CLOCK TREE, ROUTING AND FINISHING
+# These stages run on more threads than the earlier ones, and their stamps carry their own thread count.
+FLOW_LATE_THREADS := 8
+FLOW_LATE_STAMP = $(PYTHON) scripts/flow_stamp.py --setting threads=$(FLOW_LATE_THREADS)
+FLOW_LATE = FLOW_THREADS=$(FLOW_LATE_THREADS) taskset -c 0-$(shell expr $(FLOW_LATE_THREADS) - 1)
+FLOW_SRAM_GDS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: cts global_route route final gds
+cts: $(FLOW_BUILD)/4_cts.odb
+global_route: $(FLOW_BUILD)/5_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/4_1_tree.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl \
+	  flow/libraries.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/4_1_tree.stamp
+	$(call flow_openroad,cts,flow/cts.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/4_1_tree.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_report.tcl flow/timing.tcl \
+	  flow/libraries.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
+	$(call flow_openroad,cts_repair,flow/cts_repair.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/5_grt.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/clock_report.tcl flow/timing.tcl \
+	  flow/libraries.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.stamp
+	$(call flow_openroad,global_route,flow/global_route.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_grt.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_grt.odb flow/route.tcl flow/timing.tcl flow/libraries.tcl \
+	  constraints/func.sdc
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
+	$(call flow_openroad,route,flow/route.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/libraries.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(call flow_openroad,finish,flow/finish.tcl,$(FLOW_LATE))
+
+# GDS
+# KLayout streams the DEF with the platform's layer map, and its technology file names the LEFs relative to
+# the DEF's folder, as in ORFS: streamed from elsewhere, the GDS would lose its vias.
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	  --reference-dir $(abspath $(FLOW_BUILD)) --map-files $(FLOW_PLATFORM)/sg13g2.map
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=drfe -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_SRAM_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOG)/gds.log 2>&1 || (tail -30 $(FLOW_LOG)/gds.log; exit 1)
+
+# TIMING AND CLOCKS OF A LATER STAGE, ONE SESSION A MODE AND CORNER
+# make stage-timing STAGE=4_cts; routed stages are extracted first.
+STAGE ?= 4_cts
+.PHONY: stage-timing
+stage-timing: $(FLOW_BUILD)/$(STAGE).odb
+	@mkdir -p $(FLOW_LOG)
+	for mode in $(FLOW_MODES); do for corner in slow fast; do \
+	  $(FLOW_ENV) FLOW_THREADS=1 STAGE=$(STAGE) MODE=$$mode MODE_SDC=$(abspath constraints)/$$mode.sdc \
+	  FLOW_CORNERS=$$corner openroad -no_init -exit flow/report_layout.tcl \
+	  > $(FLOW_LOG)/timing_$(STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  grep '^TIMING\|^CLOCK' $(FLOW_LOG)/timing_$(STAGE)_$${mode}_$$corner.log; done; done
