@@ -57,3 +57,23 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `mutants <mutants.rst>`__
+   * - cts-1
+     - 50f8ee9 (scripts), on place-1's database
+     - clock tree and repair at both corners
+     - -0.563 (capture -0.563, shift +14.485)
+     - -24.127
+     - +0.057 func, -0.979 shift
+     - not routed
+     - not routed
+     -
+     - `clock tree and global route <clock_tree.rst>`__, `excerpt <cts-1.txt>`__
+   * - grt-1
+     - 50f8ee9, on cts-1's database
+     - global route, stopped in antenna repair
+     -
+     -
+     -
+     - 49,468
+     - not routed
+     -
+     - `clock tree and global route <clock_tree.rst>`__, `excerpt <global_route-1.txt>`__
