@@ -102,7 +102,9 @@ clk_dsp and clk_adc run at speed from the tester for the capture.
 5. With ``scan_clk`` low, raise ``scan_en`` and shift the results out while the next pattern shifts in.
 
 The fast clocks may run throughout, because the controller's gate passes only the pulse pair in test mode.
-No pulse reaches the registers at a change of ``test_mode`` or ``scan_en``.
+When ``test_mode`` rises, a few pulses of each running fast clock still pass until the controller has synchronized it and closed its gate.
+The gating bench counted one at each idle gate when ``test_mode`` rose alone, and two (clk_dsp) and three (clk_adc) when it rose with ``scan_en`` as in step 1.
+They come before the first shift, which overwrites every register they clock.
 
 Scan chains
 -----------

@@ -222,7 +222,7 @@ The idle gates and the data-path restart are ordered so that each gated register
 * At a pass end the restart is asserted at once, and the gates close 16 clk_dsp cycles later, after the restart has reached the clk_adc side.
 * When a pass is armed the gates open. The restart is released at the pass start, but not sooner than 4 clk_dsp cycles after the gates opened.
 * The clk_adc gate enable and the clk_adc restart cross through synchronizers of equal length, so they keep this order.
-* A clk_dsp reset closes the gates at once. The clk_adc side then keeps its state, held in restart, until the next arming opens its clock and the held restart clears it.
+* A clk_dsp reset opens the gates and starts the same 16-cycle hold, so that the restart it asserts reaches both sides with their clocks running. Unless a pass is armed, the gates close 16 clk_dsp cycles after the reset is released.
 
 Crossings
 ~~~~~~~~~

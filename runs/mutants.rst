@@ -16,6 +16,9 @@ Runs are ``signoff run signoff/drfe.toml --only lock,design,bench,mutants``; the
    * - after the survivors' tests (commit 73046d5, run at 3fdbb76)
      - 25 of 30 (83%)
      - 16 of 20 (80%)
+   * - with the gating bench (run mutants-3, working tree between b9545c9 and the commit that adds the bench)
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
 
 The first draw left nine survivors.
 We gave the bench four better tests, all in existing runs.
@@ -31,7 +34,33 @@ Five survivors remain, and we found no port at which they show:
 * ``drfe_loop_filter.sv`` line 34 (``proportional_delay`` without its reset). After ``dsp_rst_n`` the restart is asserted with the gate open, so the register clears on the first edge, before any pair advances.
 * ``drfe_frame_buffer.sv`` line 158 (``queue_write`` without its reset). The clk_adc restart is asserted out of reset and clears it on the first clk_adc edge, and no header is pushed before that.
 
-The prover timed out on these rather than proving them equal, so they count as survivors.
-The item stays in ``signoff/pending`` with its figure.
-Four of the control set survive: the same ``test_mode_sync`` term, ``drfe_timetag.sv`` line 385 (the three-stage request delay, which empties by itself during any restart longer than three cycles), ``drfe_poly_engine.sv`` line 185 (``bank_full`` inverted) and ``drfe_registers.sv`` line 130 (``request_toggle_second`` stuck at 0).
-We have not examined the last two yet, and the second of them is a weakness to explain: every register access still completes with it.
+The prover timed out on these rather than proving them equal, so they counted as survivors.
+
+Gating bench
+------------
+
+The main bench runs on both netlists as well, so it stays at the ports.
+A second bench of the same top, ``tests/drfe_gating_tb.sv``, is listed under ``[[extra_bench]]`` in ``signoff/drfe.toml``.
+The mutants check builds it against a flattened netlist in which only kit cells and macros keep their names, so it binds a probe (``tests/drfe_gating_probe.sv``) to every ``sg13g2_slgcp_1``.
+The probe finds the four root gates by instance name, counts the edges on their gated clocks and reads their enables.
+Its one run (``+test=gating``) takes 0.2 s and checks what the specification's clock roots section and the interface's passes and test-mode sections state:
+
+* after power-up, each pass, a STOP and a table load, no edge reaches either data-path branch in a 600-cycle idle window, and both idle gate enables read 0;
+* the clk_dsp gate's last edge after a STOP comes at least 16 cycles after the write is accepted and at most 17 after its response (20.0 and 10.0 on the RTL);
+* the capture sequence gives exactly two pulses through each idle gate, and shifting gives the pulses of ``scan_clk``;
+* two passes over the same table, gains and stream give the same output pairs.
+
+It catches mutants 10 and 28 (gate-hold counter), 20 and 96 (``test_mode_sync`` in the clk_adc idle-gate enable) and 105 (``bank_full`` inverted in the polynomial engine).
+Each of its other checks was seen to fail on a hand-made change to a copy of the RTL, built with Verilator and the kit's SRAM models outside the repository: ``tests/cases/gating_bench/`` holds the changes (patches against ``rtl/``), and every one gave BENCH FAIL.
+That script is not in the repository, so this demonstration is not repeated by ``make``.
+An extra bench does not count at a release, where the main bench alone gives 25 of 30 and 16 of 20.
+
+Two survivors of the whole draw remain, within its bar of 26:
+
+* ``drfe_loop_filter.sv`` line 34 (``proportional_delay``) and ``drfe_frame_buffer.sv`` line 158 (``queue_write``), each without its reset.
+  The interface requires both resets, but the restart that a reset asserts clears both registers on the first clock edge, before anything reads them, and the flattened netlist keeps no register name for a probe.
+
+Two of the control draw remain: ``drfe_timetag.sv`` line 385 (the three-stage request delay empties itself within any restart, which lasts longer than three cycles) and ``drfe_registers.sv`` line 130 (``request_toggle_second`` stuck at 0, which takes a new request after two matching captures instead of three).
+Both are readings of the RTL that were not simulated.
+
+The bench also found two statements in the documents that the RTL does not bear out, and both documents were corrected: a clk_dsp reset opens the idle gates and starts the 16-cycle hold, rather than closing them (specification, clock roots), and a few fast-clock pulses pass the idle gates when ``test_mode`` rises (integration, test mode).

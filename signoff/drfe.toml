@@ -104,3 +104,9 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func", "capture"]
 reason = "the last register of each chain reaches scan_out, which the tester strobes only while shifting; func mode sets a false path to it"
+
+# GATING BENCH
+[[extra_bench]]
+top = "drfe_gating_tb"
+files = ["tests/drfe_gating_probe.sv", "tests/drfe_gating_tb.sv"]
+plusargs = ["+test=gating"]
