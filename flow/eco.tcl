@@ -73,9 +73,10 @@ global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
 # Rerouted long nets can break antenna ratios again (11 nets in run eco-3), so diodes are added as after the
-# main route.
+# main route. An antenna round leaves fill behind, so fill is taken out before it goes in for good.
 detailed_route -droute_end_iter 25 -output_drc $reports/eco_drc.rpt -verbose 1
 repair_routed_antennas $reports/eco_drc.rpt
+remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
