@@ -2,9 +2,77 @@ read_db $::env(FLOW_BUILD)/3_place.odb
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_edit.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK GATE CLONES
+# Synthesis gives one clock gate to each enable, however many registers share it: one gate of clk_dsp drives
+# 2,310 registers spread over the die, and the tree builder's binary tree below it had seven levels (run cts-3,
+# 1.06 ns of the 2.96 ns insertion in run final-3). A gate whose registers number more than 300, or spread over
+# more than 800 um (half the perimeter of their bounding box) with 64 or more of them, is cloned: its registers are
+# split by halving the larger side of their bounding box until each group meets both bounds, and each group
+# gets its own gate at its centre, with the same clock, enable and scan enable. The long distances then lie on
+# the domain's trunk, above the gates.
+proc register_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc register_groups {loads dbu} {
+  set xs [lmap iterm $loads {lindex [register_point $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [register_point $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count <= 300 && ($count < 64 || ($width + $height) / double($dbu) <= 800)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [register_point $iterm] $axis]}]]
+  set half [expr {$count / 2}]
+  return [concat [register_groups [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] $dbu] \
+    [register_groups [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $dbu]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_*_root.* [$gate getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set groups [register_groups [loads_of $gated] $dbu]
+  if {[llength $groups] < 2} continue
+  set xs [lmap iterm [lindex $groups 0] {lindex [register_point $iterm] 0}]
+  set ys [lmap iterm [lindex $groups 0] {lindex [register_point $iterm] 1}]
+  $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    incr clones
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$number]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block [$gate getName]_clone${number}_gclk]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set xs [lmap iterm $group {lindex [register_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [register_point $iterm] 1}]
+    $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $clone setPlacementStatus PLACED
+  }
+  puts "Clock gate [$gate getName]: [llength [loads_of $gated]] of its registers kept, [expr {[llength $groups] - 1}] clones"
+}
+puts "Clock gates: $clones clones added"
+global_connect
+detailed_placement
 
 # CLOCK TREES
 # Liberty's fanout limit of 8 binds clock buffers too, so leaf clusters hold 8 sinks at most and the trunks are
@@ -22,31 +90,6 @@ set_propagated_clock [all_clocks]
 # The tree builder hangs each idle gate at a leaf of its always-on tree, over 1,000 um of detour, and then
 # delays every other branch to match. Each idle gate is moved back onto its scan mux, and strong buffers go
 # beside the root cells, so that neither weak cell drives the wire out to the centre of its sinks.
-proc loads_of {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc add_buffer {block net loads name x y {master sg13g2_buf_16}} {
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-}
-
 foreach domain {dsp adc} {
   set mux [$block findInst u_${domain}_root.g_fast.u_scan_mux.u_cell]
   set idle_gate [$block findInst u_${domain}_root.g_fast.u_idle_gate.u_cell]
@@ -64,6 +107,145 @@ foreach domain {dsp adc} {
   set gated_net [[$idle_gate findITerm GCLK] getNet]
   add_buffer $block $gated_net [loads_of $gated_net] clk_${domain}_gated_root [expr {$x + 12}] [expr {$y + 3.78}]
 }
+# PORTS AND SCAN MUXES
+# The clock ports lie on the die edge, 700 to 1,000 um from their roots. In run final-3 the port's own drive took
+# 0.22 ns to reach clk_dsp's first tree buffer at the slow corner, and scan_clk reached the scan muxes through a
+# weak input buffer and one repeater, 0.34 ns behind clk_dsp. Each fast clock port gets a strong buffer beside
+# it. scan_clk's input buffer and repeater give way to a strong buffer at its port, which drives one strong
+# buffer for each scan mux beside it, and each of those drives its own wire to its mux.
+# Each scan mux drives an idle gate and a root buffer, and is made twice as strong; the cell to its right moves
+# over by the extra width.
+proc port_point {block port} {
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 30 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 4 * $dbu), [$core yMax] - 8 * $dbu)}]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+foreach port {clk_dsp clk_adc} {
+  set net [[$block findBTerm $port] getNet]
+  lassign [port_point $block $port] x y
+  add_buffer $block $net [loads_of $net] ${port}_port $x $y
+}
+
+# Below the port buffer the tree builder left single-load buffers at the root cells (two on clk_dsp in run
+# cts-4). They go, and the port buffer drives the root cells' wire itself.
+set single_loads 0
+foreach port {clk_dsp clk_adc} {
+  set nets [list [$block findNet ${port}_port_net]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      set loads [loads_of $output]
+      if {[llength $loads] != 1} continue
+      [lindex $loads 0] disconnect
+      [lindex $loads 0] connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr single_loads
+      lappend nets $net
+      break
+    }
+  }
+}
+puts "Port trees: $single_loads single-load buffers removed"
+
+set scan_muxes {u_dsp_root.g_fast.u_scan_mux.u_cell u_adc_root.g_fast.u_scan_mux.u_cell
+  u_cfg_root.g_config.u_scan_mux.u_cell}
+set scan_net [[$block findBTerm scan_clk] getNet]
+set net $scan_net
+set repeaters {}
+while 1 {
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+  lappend repeaters $inst
+  set net [[$inst findITerm X] getNet]
+}
+set scan_loads [loads_of $net]
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+foreach inst $repeaters {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+lassign [port_point $block scan_clk] x y
+add_buffer $block $scan_net {} scan_clk_port $x $y
+set scan_trunk [$block findNet scan_clk_port_net]
+set branch 0
+foreach iterm $scan_loads {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $scan_muxes && [[$iterm getMTerm] getName] eq "A1"} {
+    incr branch
+    add_buffer $block $scan_trunk {} scan_clk_[lindex [split [$inst getName] .] 0] [expr {$x + 14 * $branch}] $y
+    $iterm connect [$block findNet scan_clk_[lindex [split [$inst getName] .] 0]_net]
+  } else {
+    $iterm connect $scan_trunk
+  }
+}
+puts "scan_clk: [llength $repeaters] repeaters replaced, [llength $scan_loads] loads"
+
+set stronger [[ord::get_db] findMaster sg13g2_mux2_2]
+foreach name $scan_muxes {
+  set mux [$block findInst $name]
+  set extra [expr {[$stronger getWidth] - [[$mux getMaster] getWidth]}]
+  lassign [$mux getLocation] x y
+  $mux swapMaster $stronger
+  foreach inst [$block getInsts] {
+    if {$inst eq $mux || [$inst getPlacementStatus] ne "FIRM"} continue
+    lassign [$inst getLocation] other_x other_y
+    if {$other_y == $y && $other_x > $x && $other_x < $x + [$stronger getWidth]} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$other_x + $extra}] $other_y
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+# FANOUT
+# Liberty's limit of 8 binds clock buffers too, and the tree builder gave nine small gated trees a single buffer
+# that drives 16 or 32 registers (run cts-3). Such a net's loads are split by halving the larger side of their
+# bounding box until each group holds 8 at most, and each group gets a buffer at its centre.
+proc load_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [load_point $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [load_point $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [load_point $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_loads [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [loads_of $net]] <= 8} continue
+  foreach group [split_loads [loads_of $net]] {
+    set xs [lmap iterm $group {lindex [load_point $iterm] 0}]
+    set ys [lmap iterm $group {lindex [load_point $iterm] 1}]
+    incr split_buffers
+    add_buffer $block $net $group clk_split_$split_buffers \
+      [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}] \
+      [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}] sg13g2_buf_8
+  }
+}
+puts "Fanout: $split_buffers buffers split clock nets over 8 loads"
 estimate_parasitics -placement
 
 # REBALANCING
@@ -148,6 +330,12 @@ foreach round {1 2 3 4 5 6 7 8} {
       lappend changed {*}$chain
       set count [expr {min([llength $chain], int($excess / 0.1 + 0.5))}]
       set input [[$head findITerm A] getNet]
+      # A whole chain goes only where its loads and the driver's others stay within the fanout limit of 8.
+      set last_loads [llength [loads_of [[[lindex $chain end] findITerm X] getNet]]]
+      if {$count == [llength $chain] && [llength [loads_of $input]] - 1 + $last_loads > 8} {
+        incr count -1
+      }
+      if {!$count} continue
       set output [[[lindex $chain [expr {$count - 1}]] findITerm X] getNet]
       foreach iterm [loads_of $output] {
         $iterm disconnect
@@ -288,6 +476,16 @@ while 1 {
 puts [format "clk_cfg delayed by %d cells, %.3f ns short of clk_dsp" $step $gap]
 
 detailed_placement
+
+# FANOUT CHECK
+# The repairs after the tree do not touch clock nets.
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [loads_of $net]] > 8} {
+    lappend over "[$net getName] ([llength [loads_of $net]])"
+  }
+}
+puts "Clock nets over the fanout limit of 8: [llength $over] [join $over {, }]"
 
 # ARRIVALS
 # The SDC is read again, so that every port budget counts from the mean arrival on the finished tree.

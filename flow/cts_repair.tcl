@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # SETUP AND HOLD REPAIR
-# Both corners are loaded, so setup is repaired at the slow corner and hold at both in the same pass. Most
-# setup misses are gating checks at clock gates high in the tree, which the repairer cannot mend and on which
-# an open-ended run spends its time, so setup repair is held to the worst paths.
+# Liberty's fanout limit of 8 is given to the repairer, which otherwise left data nets of 9 to 12 loads (run
+# signoff-1). Both corners are loaded, so setup is repaired at the slow corner and hold at both in the same
+# pass. Most setup misses are gating checks at clock gates high in the tree, which the repairer cannot mend and
+# on which an open-ended run spends its time, so setup repair is held to the worst paths.
 estimate_parasitics -placement
+set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.04

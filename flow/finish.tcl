@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/5_eco.odb
+read_db $::env(FLOW_BUILD)/5_eco_shift.odb
 source [file join [file dirname [info script]] libraries.tcl]
 set block [ord::get_db_block]
 

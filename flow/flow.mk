@@ -123,22 +123,26 @@ flow-ci: check-floorplan flow-early
 # These stages run on more threads than the earlier ones, and their stamps carry their own thread count.
 FLOW_LATE_THREADS := 8
 FLOW_LATE_STAMP = $(PYTHON) scripts/flow_stamp.py --setting threads=$(FLOW_LATE_THREADS)
-FLOW_LATE = FLOW_THREADS=$(FLOW_LATE_THREADS) taskset -c 0-$(shell expr $(FLOW_LATE_THREADS) - 1)
+# FLOW_LATE_CPUS picks the cores (a list for taskset) where another run holds the first ones.
+FLOW_LATE_CPUS ?= 0-$(shell expr $(FLOW_LATE_THREADS) - 1)
+FLOW_LATE = FLOW_THREADS=$(FLOW_LATE_THREADS) taskset -c $(FLOW_LATE_CPUS)
 FLOW_SRAM_GDS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: cts global_route route eco final gds
+.PHONY: cts global_route route clock_eco eco eco_shift final gds
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+clock_eco: $(FLOW_BUILD)/5_clock.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+eco_shift: $(FLOW_BUILD)/5_eco_shift.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_1_tree.stamp: $(FLOW_BUILD)/3_place.odb FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/timing.tcl \
-	  flow/libraries.tcl constraints/func.sdc
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/clock_edit.tcl \
+	  flow/timing.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/4_1_tree.stamp
 	$(call flow_openroad,cts,flow/cts.tcl,$(FLOW_LATE))
@@ -152,8 +156,8 @@ $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair.stamp
 
 # Hold in shift mode, in a session that reads the shift constraints
 $(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/4_2_repair.odb FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_2_repair.odb flow/cts_shift.tcl flow/timing.tcl flow/libraries.tcl \
-	  constraints/shift.sdc
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_2_repair.odb flow/cts_shift.tcl flow/clock_edit.tcl flow/timing.tcl \
+	  flow/libraries.tcl constraints/shift.sdc
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
 	$(call flow_openroad,cts_shift,flow/cts_shift.tcl,FLOW_SDC=$(abspath constraints/shift.sdc) $(FLOW_LATE))
@@ -179,15 +183,44 @@ $(FLOW_BUILD)/5_route_spef.stamp: $(FLOW_BUILD)/5_route.odb FORCE
 $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route_spef.stamp
 	$(call flow_openroad,extract_route,flow/extract.tcl,STAGE=5_route $(FLOW_LATE))
 
-$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/routing.tcl \
-	  flow/timing.tcl flow/libraries.tcl constraints/func.sdc
+# Clock skew on the routed database, routed and extracted again before the timing repair
+$(FLOW_BUILD)/5_clock.stamp: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/clock_eco.tcl flow/routing.tcl \
+	  flow/eco_route.tcl flow/clock_report.tcl flow/clock_edit.tcl flow/clock_skew.tcl flow/timing.tcl flow/libraries.tcl \
+	  constraints/func.sdc
+
+$(FLOW_BUILD)/5_clock.odb: $(FLOW_BUILD)/5_clock.stamp
+	$(call flow_openroad,clock_eco,flow/clock_eco.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/5_clock_spef.stamp: $(FLOW_BUILD)/5_clock.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb flow/extract.tcl flow/libraries.tcl
+
+$(FLOW_BUILD)/5_clock.spef: $(FLOW_BUILD)/5_clock_spef.stamp
+	$(call flow_openroad,extract_clock,flow/extract.tcl,STAGE=5_clock $(FLOW_LATE))
+
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef flow/eco.tcl flow/routing.tcl \
+	  flow/eco_route.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
 	$(call flow_openroad,eco,flow/eco.tcl,$(FLOW_LATE))
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco.odb FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/libraries.tcl constraints/func.sdc
+# Shift-mode hold on the routed database, in a session that reads the shift constraints
+$(FLOW_BUILD)/5_eco_spef.stamp: $(FLOW_BUILD)/5_eco.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco.odb flow/extract.tcl flow/libraries.tcl
+
+$(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco_spef.stamp
+	$(call flow_openroad,extract_eco,flow/extract.tcl,STAGE=5_eco $(FLOW_LATE))
+
+$(FLOW_BUILD)/5_eco_shift.stamp: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef flow/eco_shift.tcl flow/routing.tcl \
+	  flow/eco_route.tcl flow/timing.tcl flow/libraries.tcl constraints/shift.sdc
+
+$(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/5_eco_shift.stamp
+	$(call flow_openroad,eco_shift,flow/eco_shift.tcl,FLOW_SDC=$(abspath constraints/shift.sdc) $(FLOW_LATE))
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco_shift.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco_shift.odb flow/finish.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	$(call flow_openroad,finish,flow/finish.tcl,$(FLOW_LATE))

@@ -1,0 +1,251 @@
+# CLOCK SKEW ON THE ROUTED TREE
+# The tree is balanced on placement estimates, and routing moves some branches by much more than others: in run
+# final-3 a chain of five buffers that fed 32 frame-buffer registers came out 0.68 ns later than estimated, and
+# clk_dsp's skew rose from 0.600 to 1.181 ns. With the extracted wires loaded, each fast clock's sinks are fitted
+# into a window narrower than the 0.6 ns target, placed where the fewest sinks fall outside it. Then:
+# - a chain of single-load delay buffers (the tree builder's delaybuf_*, the tree stage's clk_early_*) whose cone
+#   reaches past the window's top loses as many buffers as bring its latest sink inside, without taking its
+#   earliest below the window's floor; the delay a removal saves is read off the chain's own pin arrivals;
+# - the topmost clock gate, buffer or sink clock pin whose whole cone starts below the floor gets buffers in
+#   front of its clock input, one for each skew_step ns it is early, without taking its latest sink past the top.
+# The edits are made in the database in one round, from the extracted timing, and routed before anything is
+# timed again: the resizer's own edits stop on a routed database where they join two nets (GRT-0703).
+
+set skew_window 0.45
+set skew_step 0.13
+set skew_rounds 1
+
+proc skew_is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+    $master eq "sg13g2_slgcp_1"}]
+}
+
+proc skew_output {inst} {
+  return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]]
+}
+
+proc skew_input {inst} {
+  return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+}
+
+proc skew_is_delay {inst} {
+  return [expr {[string match delaybuf_* [$inst getName]] || [string match clk_early_* [$inst getName]]}]
+}
+
+# Midway arrival of a rising clock edge at a pin, slow corner, in ns
+proc skew_pin_time {pin_name clock} {
+  set pin [get_pins $pin_name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock slow]} {
+    error "no arrival of $clock at $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $found $clock slow]]
+}
+
+# {iterm name -> arrival} of every sink of the clock, macro clock pins included
+proc skew_sinks {clock} {
+  set times [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $found $clock slow]} {
+      dict set times [[sta::sta_to_db_pin $pin] getName] [sta::time_sta_ui [dict get $found $clock slow]]
+    }
+  }
+  return $times
+}
+
+# {earliest latest count} of the sinks below a clock cell
+proc skew_cone {inst} {
+  set name [$inst getName]
+  if {[info exists ::skew_memo($name)]} {
+    return $::skew_memo($name)
+  }
+  set low inf
+  set high -inf
+  set count 0
+  set output [skew_output $inst]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [loads_of [$output getNet]] {
+      set load [$iterm getInst]
+      if {[skew_is_clock_cell $load]} {
+        lassign [skew_cone $load] l h c
+      } elseif {[dict exists $::skew_time [$iterm getName]]} {
+        set l [dict get $::skew_time [$iterm getName]]
+        set h $l
+        set c 1
+      } else {
+        continue
+      }
+      if {!$c} continue
+      set low [expr {min($low, $l)}]
+      set high [expr {max($high, $h)}]
+      incr count $c
+    }
+  }
+  set ::skew_memo($name) [list $low $high $count]
+  return $::skew_memo($name)
+}
+
+# The clock cells above an instance, up to the first cell that is not one
+proc skew_ancestors {inst} {
+  set found {}
+  while 1 {
+    set input [skew_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![skew_is_clock_cell $inst]} break
+    lappend found [$inst getName]
+  }
+  return $found
+}
+
+# Window floor: the one that leaves the fewest sinks outside [floor, floor + window], the lowest of equals
+proc skew_floor {times window} {
+  set sorted [lsort -real $times]
+  set count [llength $sorted]
+  set best_floor [lindex $sorted 0]
+  set best_outside $count
+  set top 0
+  for {set i 0} {$i < $count} {incr i} {
+    set floor [lindex $sorted $i]
+    while {$top < $count && [lindex $sorted $top] <= $floor + $window} {
+      incr top
+    }
+    set outside [expr {$i + $count - $top}]
+    if {$outside < $best_outside} {
+      set best_outside $outside
+      set best_floor $floor
+    }
+  }
+  return $best_floor
+}
+
+proc balance_clock_skew {block clocks} {
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set removed_total 0
+  for {set round 1} {$round <= $::skew_rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set removals {}
+    set inserts {}
+    foreach clock $clocks {
+      set ::skew_time [skew_sinks $clock]
+      array unset ::skew_memo
+      set floor [skew_floor [dict values $::skew_time] $::skew_window]
+      set top [expr {$floor + $::skew_window}]
+      set clock_cells {}
+      foreach inst [$block getInsts] {
+        if {![skew_is_clock_cell $inst]} continue
+        lassign [skew_cone $inst] low high count
+        if {$count} {
+          lappend clock_cells [list $inst $low $high $count]
+        }
+      }
+      set changed {}
+      set removals_before [llength $removals]
+      set inserts_before [llength $inserts]
+
+      # Late chains, outermost first
+      foreach entry [lsort -integer -decreasing -index 3 $clock_cells] {
+        lassign $entry head low high count
+        if {$high <= $top || ![skew_is_delay $head]} continue
+        set driver [[[skew_input $head] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [skew_is_delay [$driver getInst]] &&
+            [llength [loads_of [[skew_input $head] getNet]]] == 1} continue
+        if {[llength [lmap name [skew_ancestors $head] {expr {$name in $changed ? 1 : [continue]}}]]} continue
+        set chain [list $head]
+        while 1 {
+          set loads [loads_of [[skew_output [lindex $chain end]] getNet]]
+          if {[llength $loads] != 1 || ![skew_is_delay [[lindex $loads 0] getInst]]} break
+          lappend chain [[lindex $loads 0] getInst]
+        }
+        lassign [skew_cone [lindex $chain end]] low high
+        set start [skew_pin_time [[skew_input $head] getName] $clock]
+        set input_loads [llength [loads_of [[skew_input $head] getNet]]]
+        set last_loads [llength [loads_of [[skew_output [lindex $chain end]] getNet]]]
+        set take 0
+        for {set k 1} {$k <= [llength $chain]} {incr k} {
+          if {$k == [llength $chain] && $input_loads - 1 + $last_loads > 8} break
+          set saved [expr {[skew_pin_time [[skew_output [lindex $chain [expr {$k - 1}]]] getName] $clock] - $start}]
+          if {$low - $saved < $floor} break
+          set take $k
+          if {$high - $saved <= $top} break
+        }
+        if {!$take} continue
+        foreach inst [lrange $chain 0 [expr {$take - 1}]] {
+          lappend removals [$inst getName]
+          lappend changed [$inst getName]
+        }
+      }
+
+      # Early cones, outermost first; a sink clock pin stands for itself
+      set candidates {}
+      foreach entry $clock_cells {
+        lassign $entry inst low high count
+        if {$low < $floor && $high < $top} {
+          lappend candidates [list [skew_input $inst] $low $high $count [skew_ancestors $inst]]
+        }
+      }
+      dict for {name time} $::skew_time {
+        if {$time < $floor} {
+          set iterm [$block findITerm $name]
+          set driver [[$iterm getNet] getFirstOutput]
+          set above [expr {$driver ne "NULL" && [skew_is_clock_cell [$driver getInst]] ?
+            [concat [list [[$driver getInst] getName]] [skew_ancestors [$driver getInst]]] : {}}]
+          lappend candidates [list $iterm $time $time 1 $above]
+        }
+      }
+      set chosen {}
+      foreach entry [lsort -integer -decreasing -index 3 $candidates] {
+        lassign $entry input low high count above
+        set blocked 0
+        foreach name $above {
+          if {$name in $chosen || $name in $changed} {
+            set blocked 1
+            break
+          }
+        }
+        if {$blocked} continue
+        set steps [expr {int(ceil(($floor - $low) / $::skew_step))}]
+        while {$steps > 0 && $high + $steps * $::skew_step > $top - 0.02} {
+          incr steps -1
+        }
+        if {!$steps} continue
+        lappend chosen [[$input getInst] getName]
+        lappend inserts [list $input $steps]
+      }
+      puts [format "CLOCK SKEW round %d %s: window %.3f to %.3f ns, %d chain buffers to remove, %d inputs to delay" \
+        $round $clock $floor $top \
+        [expr {[llength $removals] - $removals_before}] [expr {[llength $inserts] - $inserts_before}]]
+    }
+    if {![llength $removals] && ![llength $inserts]} break
+    foreach name $removals {
+      set inst [$block findInst $name]
+      set input [[skew_input $inst] getNet]
+      set output [[skew_output $inst] getNet]
+      foreach iterm [loads_of $output] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed_total
+    }
+    foreach entry $inserts {
+      lassign $entry input steps
+      lassign [[$input getInst] getLocation] x y
+      for {set step 0} {$step < $steps} {incr step} {
+        incr added
+        add_buffer $block [$input getNet] [list $input] clk_skew_$added [expr {double($x) / $dbu}] \
+          [expr {double($y) / $dbu}] sg13g2_buf_4
+      }
+    }
+  }
+  puts "CLOCK SKEW: $removed_total chain buffers removed, $added buffers added"
+}

@@ -1,0 +1,30 @@
+read_db $::env(FLOW_BUILD)/5_eco.odb
+source [file join [file dirname [info script]] libraries.tcl]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# SHIFT-MODE HOLD ON THE ROUTED DATABASE
+# This session reads the shift constraints (FLOW_SDC) and the functional ECO's extracted wires. In run signoff-1
+# 36 scan paths into the frame buffers' capture registers missed hold by up to 0.235 ns after routing, although
+# the tree stage had repaired shift hold on estimates. The buffers go on scan inputs, which the functional modes
+# do not time.
+read_spef $::env(FLOW_BUILD)/5_eco.spef
+foreach corner {slow fast} {
+  puts [format "TIMING before ECO, shift %s: setup WNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
+    [sta::total_negative_slack -corner $corner -min]]
+}
+eco_begin $block
+repair_timing -hold -hold_margin 0.1
+foreach corner {slow fast} {
+  puts [format "TIMING after repair (estimated), shift %s: setup WNS %.3f ns; hold WNS %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+eco_end $block $reports/eco_shift_drc.rpt $reports/eco_shift_antennas.rpt
+
+write_db $::env(FLOW_BUILD)/5_eco_shift.odb
