@@ -215,6 +215,7 @@ clk_cfg's root has the scan mux only.
 
 All other gates are inferred by Yosys from register enables, as ``sg13g2_slgcp_1`` with its SCE pin tied low.
 The scan stage connects all SCE pins to ``scan_en`` before the chains are stitched, so shift reaches all registers.
+The clock-tree stage clones an inferred gate of more than 300 registers, or of 64 or more spread over more than 800 um, once for each region of its registers, with the same clock, enable and scan enable, so that the long distances lie on the trunk above the gates.
 The library gate is placed by hand only at the roots, as tools handle gating inferred from register enables better than gating logic written into the design (Clash mailing list, Using a Signal as a Clock, replies on clock gating).
 
 The idle gates and the data-path restart are ordered so that each gated register sees the restart with its clock running:

@@ -143,3 +143,68 @@ The ECO (run eco-3) inserted 28 hold buffers, resized four cells on the worst se
 Its first attempt extracted parasitics in the routing session itself, and the router then refused the wires that extraction leaves (DRT-1010), so extraction now has its own stage.
 The finishing stage renamed 51 nets that shared a name with the buffer driving them, traced the 16 chains again into ``scan_chains.txt`` and wrote the database, DEF, netlist and SPEF (final-3), and KLayout streamed the GDS.
 The whole sign-off of final-3 is in `signoff <signoff.rst>`__.
+
+Third pass: clock roots, gate clones and the routed tree
+--------------------------------------------------------
+
+Run final-3 missed the clock targets after routing (clk_dsp 2.963 ns mean insertion and 1.181 ns skew), and the skew drove most of its setup misses.
+Reading the trees of final-3 gave four causes:
+
+* the clk_dsp port's own drive took 0.22 ns to reach the first tree buffer, 1,000 um away at the core center, and two single-load buffers followed it;
+* the 2,310 registers of one clock gate spread over the whole die, and the tree builder's binary tree below that gate had seven levels (1.06 ns);
+* nine small gated trees had one buffer driving 16 or 32 registers, over the fanout limit of 8;
+* a chain of five buffers that the tree stage had put ahead of 32 frame-buffer registers, on placement estimates, came out 0.68 ns later once routed.
+
+The tree stage now clones each clock gate of more than 300 registers, or of 64 or more spread over more than 800 um, once for each region of its registers (26 clones), puts a strong buffer at each fast clock port and removes the single-load buffers behind it, splits clock nets over 8 loads, and makes the scan muxes twice as strong.
+``scan_clk`` reached the scan muxes through a weak input buffer and one repeater, 0.34 ns behind clk_dsp's own path; it now has a strong buffer at its port and one per scan mux beside it.
+The shift stage delays clk_cfg's scan input with 8 cells until it arrives with its clock input, so that clk_cfg's tree keeps its place against clk_dsp's in shift and capture.
+A first attempt with the port buffers and the stronger muxes alone lowered clk_dsp's mean estimate by 0.085 ns only; the gate clones gave most of the gain.
+
+After routing, a clock-skew stage (``flow/clock_eco.tcl``) reads the extracted wires and fits each fast clock into a 0.45 ns window, by shortening late delay chains and delaying early cones.
+In route-5 every sink was already inside the window, and the stage changed nothing.
+The timing ECO that follows repairs slew, capacitance and fanout with Liberty's limits, the worst setup path, and hold at both corners with a margin of 0.1 ns (149 hold buffers), and a last stage repairs shift-mode hold on the extracted ECO (17 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner, func
+     - cts-3 (placement estimates)
+     - cts-5 (placement estimates)
+     - grt-5 (global-route estimates)
+     - route-5 (extracted)
+     - eco-5 (extracted)
+   * - clk_dsp mean insertion / skew
+     - 3.216 / 0.600 ns
+     - 2.723 / 0.492 ns
+     - 2.655 / 0.574 ns
+     - 2.448 / 0.412 ns
+     - 2.448 / 0.414 ns
+   * - clk_adc mean insertion / skew
+     - 2.718 / 0.226 ns
+     - 2.424 / 0.318 ns
+     - 2.362 / 0.379 ns
+     - 2.229 / 0.401 ns
+     - 2.230 / 0.402 ns
+   * - clk_cfg mean against clk_dsp's
+     - 0.066 ns early
+     - 0.040 ns early
+     - 0.116 ns late
+     - 0.247 ns late
+     - 0.268 ns late
+   * - setup WNS / TNS
+     - -0.250 / -6.881 ns
+     - -0.321 / -8.580 ns
+     - -1.003 / -132.9 ns
+     - -1.119 / -6.754 ns
+     - -0.356 / -3.044 ns
+   * - hold WNS
+     - +0.043 ns
+     - +0.042 ns
+     - -0.298 ns
+     - -0.241 ns
+     - +0.071 ns
+
+Global route (grt-5) had no overflow, and detailed routing (route-5) ended with no router marker after two antenna rounds.
+The setup misses left after the ECO lie in the Farrow lanes, where the fraction ``mu`` fans out to every interpolator multiply (``u_lane1.mu[31]`` to ``h2_low[23]``, -0.356 ns), and in the lanes' ``branch2`` sums.
+The repair is held to the worst endpoint, as before, and a fuller setup repair has not been tried.
+clk_cfg's lag grew from 0.040 ns on estimates to 0.268 ns once routed, close to its 0.3 ns bound; the clock-skew stage does not adjust clk_cfg.

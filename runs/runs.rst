@@ -187,3 +187,73 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `whole sign-off <signoff.rst>`__
+   * - function-3
+     - 2f615f0
+     - ``signoff --only lock,design,bench,coverage,mutants`` with the gating bench: mutants 28 of 30, control 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants <mutants.rst>`__
+   * - cts-5
+     - 3aa2ae6
+     - clock tree with gate clones, port buffers and split nets; func and shift hold repair
+     - -0.321
+     - -8.580
+     - +0.042 func, +0.042 shift
+     - not routed
+     - not routed
+     -
+     - `layout <layout.rst>`__
+   * - grt-5
+     - 3aa2ae6
+     - global route and antenna repair
+     - -1.003 (global-route parasitics)
+     - -132.9
+     - -0.298
+     - 0
+     - not routed
+     -
+     - `layout <layout.rst>`__
+   * - route-5
+     - 3aa2ae6
+     - detailed route; clock-skew stage (no change needed)
+     - -1.119 (extracted)
+     - -6.754
+     - -0.241 slow, -0.165 fast
+     - 0
+     - 0 router markers
+     -
+     - `layout <layout.rst>`__
+   * - eco-5, final-5
+     - 3aa2ae6
+     - timing ECO, shift-hold ECO, finishing, GDS
+     - -0.356 (extracted, before the shift ECO)
+     - -3.044
+     - +0.071 slow
+     - 0
+     -
+     -
+     - `layout <layout.rst>`__
+   * - signoff-2
+     - 6dd5302
+     - clean clone: every stage from the RTL, whole sign-off, views and own checks
+     - -1.010
+     - -23.29
+     - -0.032 func fast, -0.244 shift fast
+     - 0
+     - 0
+     -
+     - `whole sign-off <signoff.rst>`__
+   * - signoff-3
+     - 3aa2ae6
+     - whole sign-off, views and own checks on final-5
+     - -0.702
+     - -38.94
+     - +0.065 (shift fast)
+     - 0
+     - 0
+     - 894,913 (61.3% with macros)
+     - `whole sign-off <signoff.rst>`__, `excerpt <signoff-3.txt>`__

@@ -1,14 +1,36 @@
-Whole sign-off run
-==================
+Whole sign-off runs
+===================
 
-Run signoff-1 is ``make signoff SIGNOFF_FLAGS=--record`` in the working tree of commit d362a67, on the databases of runs place-3 to final-3 (the flow's stamps showed every stage up to date).
-It ran ``signoff run signoff/drfe.toml -j 8 --record``, then ``make handoff`` and the own checks.
-The sign-off took 55 minutes, most of it in DRC (3,274 s), and the views and own checks about 45 more.
-The target ended with an error, since the sign-off and the clock check fail; every other own check passed, and every bad case failed as it should.
-The sign-off's console output, less the mutant survivors' notes, is in `signoff-1.txt <signoff-1.txt>`__, and the recorded figures are in `signoff.csv <signoff.csv>`__.
-It was not made from a clean clone, and the flow's stages were not rebuilt for it.
+Three whole runs of ``make signoff`` have reached a verdict.
+Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases.
 
-Verdict: SIGNOFF FAIL, with 23 checks passed, gatesim, structure, crossings, slack and electrical failed, mutants open, and frozen, rebuilt, levels, faults and record not applicable.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - how
+     - layout
+     - verdict
+   * - signoff-1
+     - d362a67
+     - working tree, stages up to date by their stamps
+     - final-3
+     - SIGNOFF FAIL: gatesim, structure, crossings, slack, electrical; mutants open
+   * - signoff-2
+     - 6dd5302
+     - clean clone with an empty HOME, every stage built from the RTL, ``SIGNOFF_FLAGS=--record``
+     - the flow of final-3 with the ECO's fill fixed
+     - SIGNOFF OPEN: slack and electrical open, under pending rows that still gave signoff-1's figures
+   * - signoff-3
+     - 3aa2ae6
+     - working tree, stages up to date by their stamps, ``SIGNOFF_FLAGS=--record``
+     - final-5 (`layout <layout.rst>`__, third pass)
+     - SIGNOFF FAIL: clocks; slack and electrical open
+
+``runs/signoff.csv`` holds the figures recorded by signoff-3, and `signoff-3.txt <signoff-3.txt>`__ its console output, less the notes.
+The first attempt at signoff-2, a clean clone of b9545c9, stopped in the ECO: its antenna round placed fill, and the stage then placed fill again over it (DPL-0033); commit 6dd5302 takes the fill out first.
+The sign-off part of each run took about 65 minutes on a shared machine, most of it in DRC (3,966 s in signoff-3).
 
 Checks
 ------
@@ -17,59 +39,48 @@ Checks
    :header-rows: 1
 
    * - check
-     - result in signoff-1
-     - since
-   * - lock, design, size, bench, coverage
-     - pass; 99.5% of lines and 98.4% of branches
-     -
-   * - gatesim
-     - 22 of 24: ``test=resets_all`` failed on both netlists from every start
-     - the scenario armed a pass on a table never written (commit 2003df6); 24 of 24 in run function-2
-   * - mutants
-     - open: 25 of 30 (83%), control 16 of 20
-     -
-   * - equiv, rtl
-     - pass; in rtl, 75 of 19,724 compare points rest on 20,000 random cycles
-     -
-   * - structure
-     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant, ``s_axi_wstrb`` unread
-     - listed with their reasons (commit 5c87f42); pass in run crossings-1
-   * - crossings
-     - fail: 447 crossings with no entry
-     - listed (commit 5c87f42); 13 of 13 in run crossings-1
-   * - placement, macros, grid
-     - pass; 54,552 cells, 886,166 um\ :sup:`2`, 61.0% of the core with the macros
-     -
-   * - routing, antenna
-     - pass; no router marker, 2.87 m of wire, 357,511 vias
-     -
-   * - power, ir
-     - pass; 65.7 mW on the workload (typical corner), 0.12% drop (1.4 mV)
-     -
-   * - drc, lvs
-     - pass; no marker; every pin and port on its net
-     -
-   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - signoff-2 (clean clone, 6dd5302)
+     - signoff-3 (final-5, 3aa2ae6)
+   * - lock, design, size, structure, crossings, bench, coverage
      - pass
-     -
+     - pass; 99.5% of lines and 98.4% of branches
+   * - gatesim, equiv, rtl
+     - pass
+     - pass; in rtl, 75 of 19,724 compare points rest on 20,000 random cycles
+   * - mutants
+     - pass (28 of 30, control 18 of 20, with the gating bench)
+     - pass, the same; 25 of 30 and 16 of 20 by the main bench alone, which binds at a release
+   * - placement, macros, grid, goals
+     - pass
+     - pass; 54,931 cells, 894,913 um\ :sup:`2`, 61.3% of the core with the macros; aspect 1.601
+   * - routing, antenna
+     - pass
+     - pass; no router marker, 2.89 m of wire, 359,524 vias
+   * - power, ir
+     - pass
+     - pass; 67.9 mW on the workload (typical corner), 0.19% drop (2.2 mV)
+   * - drc, lvs
+     - pass
+     - pass; no marker, density not checked; every pin and port on its net
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - pass
+   * - clocks
+     - pass
+     - fail: 24 register clock pins over 150 ps of slew at the typical corner, worst 540 ps
    * - slack
-     - fail (below)
-     -
+     - open: setup -1.010 ns (107 endpoints, TNS -23.3 ns); hold -0.032 ns (func fast, 4 endpoints) and -0.244 ns (shift fast, 37)
+     - open: setup -0.702 ns at the slow corner in func and capture (171 endpoints, TNS -38.9 ns); hold met everywhere
    * - electrical
-     - fail: 67 slew, 28 capacitance and 9 fanout pins over at the slow corner
-     -
-   * - goals
-     - pass; aspect 1.601
-     -
+     - open: 66 slew, 27 capacitance and 9 fanout pins over at the slow corner
+     - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
-The IR drop is static, with every TopMetal1 strap fed as a supply pin.
-The chip's real feed points are not known yet, so the figure shows little about the grid itself.
-DRC ran the kit's main and extra rules; density was not checked.
+The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
 
-Timing
-------
+Timing of signoff-3
+-------------------
 
-Worst slack in ns from the sign-off's own extraction, at each mode and corner:
+Worst slack in ns from the sign-off's own extraction (its slow corner takes 1.12 times the extracted capacitance):
 
 .. list-table::
    :header-rows: 1
@@ -82,37 +93,43 @@ Worst slack in ns from the sign-off's own extraction, at each mode and corner:
      - hold typical
      - hold fast
    * - func
-     - -1.043
-     - +2.392
-     - +2.888
-     - +0.126
-     - +0.049
-     - -0.053
+     - -0.702
+     - +2.460
+     - +2.998
+     - +0.175
+     - +0.130
+     - +0.077
    * - shift
-     - +15.346
-     - +18.407
-     - +20.132
-     - -0.084
-     - -0.218
-     - -0.235
+     - +15.293
+     - +18.365
+     - +20.108
+     - +0.175
+     - +0.130
+     - +0.065
    * - capture
-     - -1.043
-     - +2.392
-     - +2.888
-     - +0.149
-     - +0.049
-     - -0.053
+     - -0.702
+     - +2.460
+     - +2.998
+     - +0.175
+     - +0.130
+     - +0.077
 
-The 108 setup misses (TNS -23.8 ns) end in the Farrow lanes' branch and Horner registers, the sample window, the polynomial engine's ``increment1``, the frame buffer's read enable and six clock-gate enables.
-Their launch and capture clocks differ by up to 1.2 ns.
-The ECO (run eco-3) repaired hold at both corners with 28 buffers and only the worst setup path, on parasitics extracted from the routed block before it.
-The func hold misses are three frame-buffer ``A_DIN`` pins, whose Liberty hold time is 0.92 ns at the slow corner.
-The shift misses are scan paths into the frame buffer's capture registers, repaired only before routing.
+The setup misses end in the Farrow lanes, where each lane's fraction fans out to every interpolator multiply and the branch sums follow (``u_lane0.g_component[0].offset_tap[21]`` to ``branch2[55]``, -0.702 ns).
+The ECO repaired only the worst endpoint, and the flow's extraction read -0.356 ns where the sign-off reads -0.702 ns.
+Against signoff-1, the worst setup slack moved from -1.043 ns to -0.702 ns, and every hold miss is gone: hold was repaired on the routed database with a 0.1 ns margin in func mode and again in a session that reads the shift constraints.
 
-Clock trees
------------
+The electrical misses have three causes, each found in the final-5 database:
 
-``make clock-check`` on the final layout, parasitics from ``6_final.spef`` (``build/checks/clocks/report.txt``), mean arrival and skew over every sink, macro clock pins included:
+* The 26 clock-gate clones of the tree stage hang on the scan_en net of the gate they copy. One net drives 29 SCE pins across the die from a ``sg13g2_buf_1`` (4.25 ns of slew), because case analysis holds scan_en at 0 and the ECO's ``repair_design`` left the net alone.
+* Frame-buffer ``A_DIN`` pins are driven by small repair buffers over wires that detour round the macros (1.2 ns at the typical corner, against the SRAM's 0.476 ns).
+* Frame-buffer capture registers drive up to 329 fF, against 300 fF, where the ECO's 10% margin did not cover the sign-off's 12% on capacitance.
+
+The clock-pin slew miss comes from the tree builder: in a small gated tree it places buffers at the branch points of its H-tree, and 45 buffers that drive only registers stand more than 100 um from them (up to 385 um).
+
+Clock trees of final-5
+----------------------
+
+``make clock-check`` on final-5 in signoff-3, parasitics from ``6_final.spef`` (``build/checks/clocks/report.txt``), mean arrival and skew over every sink, macro clock pins included, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -123,28 +140,29 @@ Clock trees
      - shift slow
      - capture slow
    * - clk_dsp
-     - 2.963 / 1.181 ns
-     - 1.335 / 0.682 ns
-     - 3.302 / 1.181 ns
-     - 2.963 / 1.181 ns
+     - 2.449 / 0.422
+     - 1.115 / 0.327
+     - 2.450 / 0.422
+     - 2.449 / 0.422
    * - clk_adc
-     - 2.565 / 0.660 ns
-     - 1.159 / 0.521 ns
-     - 2.896 / 0.660 ns
-     - 2.565 / 0.660 ns
+     - 2.228 / 0.403
+     - 1.019 / 0.181
+     - 2.169 / 0.462
+     - 2.228 / 0.403
    * - clk_cfg
-     - 3.158 / 0.311 ns, 0.195 ns after clk_dsp
-     - 1.367 / 0.146 ns
-     - 2.136 / 1.350 ns, 1.166 ns before clk_dsp
-     - 2.136 / 1.350 ns, 0.827 ns before clk_dsp
+     - 2.703 / 0.402, 0.254 after clk_dsp
+     - 1.167 / 0.191, 0.052 after
+     - 2.685 / 0.422, 0.234 after
+     - 2.685 / 0.422, 0.235 after
 
-The worst clock-pin slew is 0.364 ns against 0.595 ns at the slow corner.
-clk_dsp's latest sinks (3.68 ns) are 32 frame-buffer capture registers behind one of the delay chains that ``flow/cts.tcl`` adds to early branches: at placement the chain balanced its branch, but its routed input wire added 0.68 ns.
-Its earliest (2.50 to 2.63 ns) are the Farrow lanes' fraction registers.
-In shift and capture, scan_clk reaches clk_cfg's tree without the port's delay cells, and the clock controllers' test-mode synchronizers still clock from the port.
+All 18 lines pass: insertion at most 2.7 ns, skew at most 0.6 ns and clk_cfg within 0.3 ns of clk_dsp, in every mode and at both corners.
+The worst clock-pin slew is 0.427 ns against the Liberty limit of 0.595 ns at the slow corner; the sign-off's 150 ps at the typical corner is missed on 24 pins (above).
+In final-3 the same check failed 13 of 18 lines (clk_dsp 2.963 / 1.181 ns in func slow, clk_cfg 1.166 ns before clk_dsp in shift).
 
 Own checks
 ----------
+
+On final-5 in signoff-3; each bad case failed as it should.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +174,16 @@ Own checks
      - pass: 16 chains of 125 to 417 registers as described, 5,799 reset values, Verilator from two random starts and Icarus four-state
      - fails on two registers of chain 2 swapped
    * - idle power (``make idle-power``)
-     - pass: 0.0791 (6.02 mW idle against 76.09 mW workload in standard cells, typical corner, 3,072-cycle windows)
-     - fails with the idle gates held open (0.2953 on the final layout)
+     - pass: 0.0724 (5.71 mW idle against 78.82 mW workload in standard cells, typical corner, 3,072-cycle windows)
+     - fails with the idle gates held open (0.2876 on the final layout)
    * - TopMetal2 spacing (``make topmetal2-check``)
      - pass: the GDS has no TopMetal2 shape
      - fails on two 6 um lines 4 um apart over 80 um
    * - clock tree (``make clock-check``)
-     - fail: 13 of 18 lines (above)
-     - fails on delay cells ahead of 21 clk_adc sinks and a weak clock buffer
+     - pass: 18 of 18 lines (above)
+     - fails on delay cells ahead of 21 clk_adc sinks and a weak clock buffer (18 of 24 lines)
+   * - floorplan and scan, clock controller, four-state reset
+     - pass
+     - each fails on its case in ``tests/cases/``
+
+The hand-off views (``make handoff``) were written from final-5; the timing models' own sessions read -0.349 ns of setup and +0.154 / +0.090 ns of hold (slow / fast) in func mode with the flow's extraction.
