@@ -208,3 +208,38 @@ Global route (grt-5) had no overflow, and detailed routing (route-5) ended with 
 The setup misses left after the ECO lie in the Farrow lanes, where the fraction ``mu`` fans out to every interpolator multiply (``u_lane1.mu[31]`` to ``h2_low[23]``, -0.356 ns), and in the lanes' ``branch2`` sums.
 The repair is held to the worst endpoint, as before, and a fuller setup repair has not been tried.
 clk_cfg's lag grew from 0.040 ns on estimates to 0.268 ns once routed, close to its 0.3 ns bound; the clock-skew stage does not adjust clk_cfg.
+
+ECO experiment after signoff-3 (not in the flow)
+------------------------------------------------
+
+Run final-6 took final-5's routed database (route-5) through three changes that are not committed, to test the fixes for signoff-3's misses:
+
+* the clock-skew stage moved each tree buffer that drives only registers and stands more than 100 um from them to their centre (45 buffers);
+* the timing ECO freed ``scan_en`` from case analysis for ``repair_design``, as placement does, raised the slew and capacitance margins from 10% to 20%, repaired setup on every failing endpoint (``-repair_tns 100``) rather than the worst, and ended with ``repair_design`` behind the hold buffers.
+
+Run signoff-4 is ``signoff run --only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,lvs`` on final-6, without DRC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-3 (final-5)
+     - signoff-4 (final-6)
+   * - clock pins over 150 ps at typical
+     - 24 (worst 540 ps)
+     - 2 (worst 190 ps)
+   * - slew pins over, slow / typical / fast
+     - 68 / 38 / 4
+     - 31 / 7 / 4
+   * - capacitance pins over, slow / typical
+     - 13 / 1
+     - 9 / 1
+   * - setup WNS, slow, func
+     - -0.702 ns (171 endpoints, TNS -38.9 ns)
+     - -0.834 ns (164 endpoints, TNS -36.7 ns)
+   * - routing, antenna, placement
+     - pass
+     - pass
+
+The clock-pin slew and the scan_en slew were largely cured, but the worst setup path became a clock-gate enable (``u_registers.sta_time_input[1]`` to ``_160512_/GATE``, -0.834 ns), and frame-buffer ``A_DIN[31]`` still reads 2.31 ns at the slow corner.
+Since setup got worse and DRC has not run on final-6, the changes stay out of the flow until the gate-enable path is understood; ``build/flow`` holds final-5.

@@ -257,3 +257,13 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - 0
      - 894,913 (61.3% with macros)
      - `whole sign-off <signoff.rst>`__, `excerpt <signoff-3.txt>`__
+   * - final-6, signoff-4
+     - 3aa2ae6 with uncommitted ECO changes
+     - leaf buffers moved, ``scan_en`` freed and 20% margins in the ECO; targeted sign-off without DRC
+     - -0.834
+     - -36.65
+     - met
+     - 0
+     - not run
+     -
+     - `layout <layout.rst>`__

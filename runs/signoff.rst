@@ -186,4 +186,7 @@ On final-5 in signoff-3; each bad case failed as it should.
      - pass
      - each fails on its case in ``tests/cases/``
 
+In signoff-2 the own checks gave the figures of final-3 again: the clock check failed 13 of 18 lines (clk_dsp 2.963 / 1.181 ns, clk_adc 2.566 / 0.656 ns at the slow corner in func), the idle ratio was 0.0791, and scan shift, TopMetal2, the floorplan and both simulations passed; every bad case failed.
+The whole clean-clone run took 2 hours 55 minutes, from the clone to the last own check, on a machine shared with other runs.
+
 The hand-off views (``make handoff``) were written from final-5; the timing models' own sessions read -0.349 ns of setup and +0.154 / +0.090 ns of hold (slow / fast) in func mode with the flow's extraction.

@@ -66,6 +66,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Setup at the slow corner, -0.702 ns on 171 endpoints, in the Farrow lanes, where each lane's fraction fans out to every interpolator multiply. The ECO repairs only the worst endpoint, and the flow's own extraction reads -0.356 ns where the sign-off, with 12% more capacitance at its slow corner, reads -0.702 ns.
 - Slew and capacitance: the clock-gate clones' SCE pins hang on one scan_en net that the ECO leaves alone under case analysis (4.25 ns), frame-buffer `A_DIN` pins behind small repair buffers (1.2 ns at the typical corner), and frame-buffer capture registers driving up to 329 fF.
 - Clock-pin slew at the typical corner (sign-off's 150 ps): 24 pins behind tree buffers that the tree builder placed up to 385 um from their registers.
+- An ECO experiment on final-5's routed database (final-6, targeted run signoff-4) moved those tree buffers to their registers and freed `scan_en` for the electrical repair: 2 clock pins and 31 slew pins over instead of 24 and 68, but setup fell to -0.834 ns at a clock-gate enable. It is not in the flow ([runs/layout.rst](runs/layout.rst)).
 - The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The rails join TopMetal1 straps directly.
 - The IR drop was computed with every TopMetal1 strap fed as a supply pin, since the chip's feed points are not known, so it says little about the grid. DRC did not check density.
 - The timing models carry none of the block's derates, and the abstract blocks every layer up to TopMetal1 over the whole block.
