@@ -217,7 +217,7 @@ Run final-6 took final-5's routed database (route-5) through three changes that 
 * the clock-skew stage moved each tree buffer that drives only registers and stands more than 100 um from them to their centre (45 buffers);
 * the timing ECO freed ``scan_en`` from case analysis for ``repair_design``, as placement does, raised the slew and capacitance margins from 10% to 20%, repaired setup on every failing endpoint (``-repair_tns 100``) rather than the worst, and ended with ``repair_design`` behind the hold buffers.
 
-Run signoff-4 is ``signoff run --only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,lvs`` on final-6, without DRC:
+Run signoff-4 is ``signoff run --only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,lvs`` on final-6, without DRC (LVS passed as well):
 
 .. list-table::
    :header-rows: 1
