@@ -1,8 +1,8 @@
 Mutants
 =======
 
-The mutants check draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 85% and 70% of them.
-Runs are ``signoff run signoff/drfe.toml --only lock,design,bench,mutants``; the clean-clone run of commit 3fdbb76 is the one quoted.
+The mutants check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them.
+The first two rows are ``signoff run signoff/drfe.toml --only lock,design,bench,mutants``, the second from a clean clone of commit 3fdbb76; function-3 added coverage, and signoff-2 and signoff-3 gave the same counts as function-3.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ Runs are ``signoff run signoff/drfe.toml --only lock,design,bench,mutants``; the
    * - after the survivors' tests (commit 73046d5, run at 3fdbb76)
      - 25 of 30 (83%)
      - 16 of 20 (80%)
-   * - with the gating bench (run mutants-3, working tree between b9545c9 and the commit that adds the bench)
+   * - with the gating bench (run function-3 at 2f615f0; the same in signoff-3)
      - 28 of 30 (93%)
      - 18 of 20 (90%)
 
