@@ -26,6 +26,7 @@ function:
 -include tests/sims.mk
 -include tests/clocks.mk
 -include tests/gates.mk
+-include tests/gating.mk
 
 # CONTINUOUS INTEGRATION
 # The size check reads the synthesized netlist, so the flow runs before the function checks.
@@ -34,8 +35,8 @@ ci: sims flow-ci function
 # SIGN-OFF
 # The flow is rebuilt to the GDS where its inputs changed, then the sign-off run, the hand-off views and the own
 # checks follow, each check with its bad case. A failing step stops none of the others, and fails the target.
-OWN_CHECKS = sims check-floorplan clock-check clock-check-bad scan-shift scan-shift-bad idle-power idle-power-bad \
-  topmetal2-check topmetal2-check-bad
+OWN_CHECKS = sims gating-bench gating-bench-bad check-floorplan clock-check clock-check-bad scan-shift scan-shift-bad \
+  idle-power idle-power-bad topmetal2-check topmetal2-check-bad
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: $(FLOW_BUILD)/6_final.gds

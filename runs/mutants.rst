@@ -51,8 +51,8 @@ Its one run (``+test=gating``) takes 0.2 s and checks what the specification's c
 * two passes over the same table, gains and stream give the same output pairs.
 
 It catches mutants 10 and 28 (gate-hold counter), 20 and 96 (``test_mode_sync`` in the clk_adc idle-gate enable) and 105 (``bank_full`` inverted in the polynomial engine).
-Each of its other checks was seen to fail on a hand-made change to a copy of the RTL, built with Verilator and the kit's SRAM models outside the repository: ``tests/cases/gating_bench/`` holds the changes (patches against ``rtl/``), and every one gave BENCH FAIL.
-That script is not in the repository, so this demonstration is not repeated by ``make``.
+Each of its other checks fails on a hand-made change to a copy of the RTL: ``tests/cases/gating_bench/`` holds the changes (patches against ``rtl/``, the five mutants among them), and ``make gating-bench-bad`` applies each one, builds the bench with Verilator and the kit's cell and SRAM models, and requires BENCH FAIL.
+When the targets were added, all 15 failed as they should and ``make gating-bench`` passed on the RTL; both run in ``make signoff`` with the other own checks.
 An extra bench does not count at a release, where the main bench alone gives 25 of 30 and 16 of 20.
 
 Two survivors of the whole draw remain, within its bar of 26:

@@ -71,7 +71,6 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The IR drop was computed with every TopMetal1 strap fed as a supply pin, since the chip's feed points are not known, so it says little about the grid. DRC did not check density.
 - The timing models carry none of the block's derates, and the abstract blocks every layer up to TopMetal1 over the whole block.
 - signoff-3 ran in the working tree on databases that the content stamps showed up to date; the clean-clone run signoff-2 is of the flow before the clock and ECO changes of 3aa2ae6.
-- The gating bench's own bad cases (`tests/cases/gating_bench/`) were run by hand with a local build, not by `make`.
 
 The locked planned size (`cells = 62000`) is twice the requirements' estimate of about 31,000 cells.
 The design has 45,083 logic cells at `TAPS` = 4, which is within the size check under either figure.
@@ -92,6 +91,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make eco`, `make eco_shift`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
 | `make stage-timing STAGE=6_final` | timing and clock arrivals of a stage, one session a mode and corner |
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
+| `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
 | `make timing` | placed timing at the slow corner, one session a mode |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make coefficients` | regenerates the Farrow coefficient package and table |
