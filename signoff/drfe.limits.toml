@@ -93,3 +93,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.58
 max = 1.62
+
+# OUTLINE AT RTL FREEZE
+# 2,251.20 x 1,406.16 um: synthesized cells and macros at 54% of the core, 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+min = 3160000
+max = 3166000
