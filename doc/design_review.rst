@@ -137,3 +137,60 @@ Findings from the runs
      - sign-off gatesim, 24 of 24 in run function-2
 
 The reviewers also recomputed, and found sound, the macro area (995,986 um\ :sup:`2`), the outline for 54% utilization, the north pin count against the span kept free of macros, the SRAM read setup and the clk_dsp insertion delay at the slow corner, the throughput target (1.984 samples per cycle against 1.98) and the idle power ratio.
+
+Two-stage branch sums
+---------------------
+
+The change that split each Farrow branch sum over two registered stages (specification, RTL freeze) was read by a reviewer who had only the two specifications, the coefficient table and the change.
+The reviewer took the pipeline depths that the specifications do not state from the change's own account, which counted 16 pairs from the engine to ``out_data`` before the change and 17 after.
+The RTL loses 10 pairs at a pass end before the change and 11 after (the workload's 36,576 pairs give 36,566 and 36,565 words at ``out_data``), so the counts in row 22 are the RTL's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The deeper pipeline loses one more pair at every pass end and data-path restart, and no specification gave the count. A pass of ``L`` = 11 then 0 delivers nothing and one of ``L`` = 12 then 0 delivers pair 0 alone, so a model that keeps the old count expects a word that never comes.
+     - high
+     - The interface specification (Polynomial engine) states that the last 11 pairs are not delivered, and the model delivers exactly max(0, ``N`` - 11) pairs of a pass ended by its table. The RTL before the change fails the new vectors with one word too many.
+     - ``test=pass_idle_pass`` (passes of 11 and 12 pairs, PAIR_COUNT 0 and 1), and the exact pair count of every pass ended by its table
+   * - 23
+     - Read as "the B2, B1 and B0 delay lines grow by one each", B0 reaches stage 9 one pair late. With fraction 0 and an impulse, the impulse leaves one pair late, and at any other fraction each sample mixes two pairs.
+     - high
+     - B2, B1 and B0 keep 1, 3 and 5 registers after the branch register, and every branch reaches its Horner stage one pair later through that register. A lane with one more B0 register failed the impulse pass in 9 words.
+     - ``test=doppler_ramp`` (impulse at fraction 0, phase ramp of an eighth turn per pair)
+   * - 24
+     - Yosys merges registers with the same input, clock, enable and reset, so the I and Q copies of ``mu[3]``, ``mu[5]`` and ``mu[7]`` become one and the fraction nets keep their full load.
+     - medium
+     - Each copy's ``always_ff`` carries ``keep``. A Yosys synthesis of the lane gave 1,233 flip-flops with it and 1,203 without, the 30 bits of the copies.
+     - none: no run checks the copies or their fanout after synthesis
+   * - 25
+     - The loop figure counts cycles at ``out_data`` and equals the 11-pair loop only if ``out_valid`` has no gap between the step and its correction. With the reader close behind the writer and the step at pair 995, the bench printed 19 cycles.
+     - medium
+     - The interface specification requires a gapless stretch for the measurement. The model refuses a step placement at which any of its timings puts an output gap between step and correction, and it refused the placement at pair 995.
+     - ``test=loop_latency`` (step mid-frame), through the model's check; the bench itself does not yet fail on a gap
+   * - 26
+     - "``LOOP_GAIN`` is sampled for each pair" did not say which pair takes a write, and with the deeper lanes the pair in the loop filter at a given cycle is one pair earlier.
+     - medium
+     - The interface specification counts from ``out_data``: a write first scales ``e(p - 2)`` and ``LOOP_FREQ`` reads ``f(p - 5)``, which the lane depth does not move. The model keeps the gains of a pass's start and refuses a run that writes ``LOOP_GAIN`` during a pass.
+     - none: no run writes ``LOOP_GAIN`` during a pass
+   * - 27
+     - The change gave no widths for the partial sums and did not place the branch constant in the mirrored split. B0's first partial reaches 32,768 with taps -128 and 127, so a 16-bit register turns a full-scale 127 into -128.
+     - medium
+     - Each partial and branch register is as wide as its branch, the sums wrap at that width, and the constant goes into the first partial only. A lane with 16-bit B0 partials failed all 1,591 words of the full-scale pass.
+     - ``test=doppler_ramp`` (full-scale taps in every sign pattern at fractions 0 and 1,023)
+   * - 28
+     - The halves were given for ``TAPS`` = 4 only, so at 6 the terms of taps 4 and 5 had no half. At 7 and 8 each half has four taps, the sum that missed the period in one cycle.
+     - low
+     - The halves are defined for any ``TAPS`` (specification, Farrow lanes), and the 120 MHz claim is limited to ``TAPS`` = 4. A lane simulation at ``TAPS`` = 4 to 8 with random stalls matched the interface formulas in 2,992 pairs each.
+     - none: the bench runs ``TAPS`` = 4 only, and no timing exists for other values
+   * - 29
+     - The change breaks the RTL freeze and moves register counts, latencies, cell area and utilization that the specification quotes.
+     - low
+     - The specification records the reopened freeze with run signoff-3 and its worst path, and states the lane latency, the phase delay and the added register bits. Its synthesized figures are still those of commit 3ee23c4.
+     - the floorplan check in CI, once synthesis has been run again

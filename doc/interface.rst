@@ -355,7 +355,8 @@ After each pair ``m`` (48-bit and 32-bit wrapping arithmetic):
 
 After ``L`` pairs the next segment is loaded.
 If its length is 0, the pass ends after pair ``m0 + L - 1`` of the segment before.
-Pairs still in the pipeline when a pass ends are not delivered.
+The last 11 pairs that the engine has stepped through when a pass ends or the data path restarts are not delivered.
+A pass ended by a segment of length 0 therefore delivers max(0, ``N`` - 11) pairs, where ``N`` is the sum of its segment lengths, and PAIR_COUNT then reads that number.
 
 For pair ``m`` the engine gives the lane increments ``inc0 = a1`` and ``inc1 = a1 + (a2 >>> 1)``, the even phase ``ph`` and the odd phase ``ph + (b1 >>> 1)``, each with the values that hold for that pair.
 
@@ -404,7 +405,13 @@ The loop, in 32-bit wrapping arithmetic, with ``Kp = LOOP_GAIN[7:0]`` and ``Ki =
 
 The error of pair ``m`` first changes the rotation of the odd sample of pair ``m + 11``, so the loop latency is 11 pairs.
 With the output running without gaps, that is 11 clk_dsp cycles at ``out_data``, against a limit of 12.
-``LOOP_GAIN`` is sampled for each pair; the loop state (``w``, ``n``, ``v``) returns to 0 at a data-path restart.
+Output gaps fall where the reader waits for a frame, so the latency is measured over a stretch in which ``out_valid`` is high in every cycle from the pair that carries the step to the pair that carries the correction.
+
+The gains scale the error of each pair as it enters the loop filter, which is two pairs behind the pair on ``out_data``.
+A ``LOOP_GAIN`` write therefore first scales ``e(p - 2)``, where ``p`` is the pair on ``out_data`` in the first clk_dsp cycle in which ``LOOP_GAIN`` holds the new value.
+Likewise ``LOOP_FREQ`` reads ``f(p - 5)`` for the pair ``p`` on ``out_data``.
+Both relations count from ``out_data``, so the depth of the lanes does not change them.
+The loop state (``w``, ``n``, ``v``) returns to 0 at a data-path restart.
 
 Output
 ~~~~~~

@@ -35,11 +35,70 @@ Data path
   The other table is loaded over AXI4-Lite, and the two swap at a pass start.
 * The sample window holds the recent stream samples for both lanes.
   Each Farrow lane has its own fractional-delay accumulator, and the accumulator, its wrap and the read-pointer step close in one cycle.
-  The fraction then travels down the lane with its sample, one register per Horner stage, and each copy drives only the I and Q multiplies of its own stage.
   Lane 0 makes the even output sample and lane 1 the odd one.
 * The rotator turns each sample by the predicted phase plus the NCO phase.
   The phase detector, the proportional and integral loop filter and the NCO close the residual carrier loop.
 * ``out_data`` carries two samples per word, qualified by ``out_valid``.
+
+Farrow lanes
+~~~~~~~~~~~~
+
+A lane registers its taps from the sample window and gives its sample nine pairs later.
+Every lane register moves only when the pair advances, so a stall holds each pair in its stage.
+``mu[k]`` is the fraction of the pair in stage ``k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - stage
+     - registers
+     - operation
+   * - 1
+     - taps (I and Q), ``mu[1]``
+     - taps from the sample window, fraction ``acc[31:22]``
+   * - 2
+     - two partial sums per branch
+     - constant-coefficient sums in canonical signed digits over each half of the taps
+   * - 3
+     - branch values B0 to B3
+     - the two partial sums added
+   * - 4
+     - H3 products
+     - H3 times ``mu[3]``, split at fraction bit 5
+   * - 5
+     - H2
+     - the two products and B2 added
+   * - 6
+     - H2 products
+     - H2 times ``mu[5]``
+   * - 7
+     - H1
+     - the two products and B1 added
+   * - 8
+     - H1 products
+     - H1 times ``mu[7]``
+   * - 9
+     - sample
+     - H0 rounded and saturated to 8 bits
+
+The first partial sum takes taps 0 to ceil(``TAPS``/2) - 1 and the branch's constant, which folds in the sign corrections of all its terms, and the second takes the other taps.
+A branch whose coefficients mirror about the centre works on the tap pairs (``t``, ``TAPS`` - 1 - ``t``).
+Its first partial takes the first ceil(P/2) of its P pairs, and the second the other pairs and, at odd ``TAPS``, the centre tap.
+Each partial and each branch register is as wide as its branch (17, 16, 19 and 19 bits for B0 to B3 at ``TAPS`` = 4), and both sums wrap at that width.
+The branch value is then exact even where a partial alone would not fit, as B0's first partial reaches 32,768 at full scale.
+B2, B1 and B0 wait in 1, 3 and 5 registers after stage 3 for their Horner stages.
+
+``mu[3]``, ``mu[5]`` and ``mu[7]`` drive the I multiplies, and a second copy of each drives the Q ones, so each fraction net carries half the multiplier load.
+The registers of both copies carry the ``keep`` attribute, since Yosys merges registers with the same input, clock, enable and reset.
+
+The lane latency is 9 pairs, from the window taps to the lane samples.
+The NCO delays the predicted phases by 7 pairs (the lane latency less the phasor index and lookup stages), so that each sample turns by the phase of its own pair, and the rotator's valid pipeline has 12 stages (the lane latency plus 3).
+The lanes, the rotator and the output register hold the pairs that are lost at a pass end (interface specification, Polynomial engine).
+
+Until run signoff-3 the branch sums took one cycle (see RTL freeze).
+Their second stage added 142 register bits to each component of a lane, and the fraction gained 40 bits per lane (``mu[7]`` and the Q copies).
+The NCO gained one stage of both predicted phases (64 bits) and the rotator one valid bit.
 
 Units
 -----
@@ -123,7 +182,9 @@ Macros and library cells are instantiated through wrappers.
 The table sums to about 31,200 cells at ``TAPS`` = 6, as planned.
 The first synthesis gave about 47,900 logic cells at ``TAPS`` = 6, mostly because each Farrow lane came to about 13,500 cells: its six Horner products are exact to the widths of the interface specification.
 A tap costs about 1,100 cells over both lanes, so ``TAPS`` = 4 is the value within 4 to 8 nearest 31,000 cells, and ``drfe_pkg`` sets it (45,101 logic cells).
-The lanes accept ``TAPS`` from 4 to 8 at the same throughput.
+The lanes accept ``TAPS`` from 4 to 8 at the same throughput of one pair per cycle.
+Timing at 120 MHz is established for ``TAPS`` = 4 only.
+At 7 and 8 each partial sum has four taps, as many as the one-cycle branch sums that missed the period at the slow corner.
 The cells per unit are recorded in ``runs/synthesis.rst``.
 About 900 delay cells at the SRAM inputs and 300 at the clk_cfg to clk_dsp crossing are added at layout (see the derivations).
 
@@ -387,7 +448,7 @@ The bench runs, twelve in all and under 40 s together, are:
      - clocks running, no pass armed, register reads
      - no edge on the gated branches, idle activity written
    * - ``loop_latency``
-     - phase step in the input
+     - phase step in the input, placed mid-frame so that no output gap falls between the step and its correction
      - prints ``FIGURE loop_latency_cycles`` of at most 12, and the same run with both gains at zero shows no correction and fails
    * - ``resets``
      - each reset alone and all together at the minimum length, in mid-traffic, from random states, at each pointer value, in each cycle of a pointer change and of an AXI access
@@ -408,13 +469,13 @@ The bench runs, twelve in all and under 40 s together, are:
      - seconds of 117,187 and 117,188 frames with and without their last frame, a 1 PPS edge, a time-tag wrap, a table swap at a pass start
      - no fill where nothing is missing, one where one frame is, all log fields read back over AXI4-Lite
    * - ``pass_idle_pass``
-     - passes ended mid-frame by STOP and by a zero-length segment, idle, a new pass
-     - the new pass starts from an empty buffer, a new hunt and an unset expected index
+     - passes ended mid-frame by STOP and by a zero-length segment, idle, a new pass, passes of 11 and 12 pairs
+     - the new pass starts from an empty buffer, a new hunt and an unset expected index, the passes of 11 and 12 pairs deliver none and one
    * - ``axi_collisions``
      - each request pair of the interface specification's collision table, invalid addresses
      - the stated outcome of each pair, SLVERR on invalid addresses
    * - ``doppler_ramp``
-     - delay ramp at 1e-4 each way across several fraction wraps
+     - delay ramp at 1e-4 each way across several fraction wraps, an impulse at fraction 0, full-scale taps in every sign pattern at fractions 0 and 1,023, phase ramps of an eighth turn per pair
      - output equal to the model sample by sample
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/drfe.toml``.
@@ -457,6 +518,12 @@ RTL freeze
 
 The RTL is frozen as of commit 3ee23c4, the last change to ``rtl/``.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+The freeze was reopened for the two-stage branch sums of the Farrow lanes.
+Sign-off run signoff-3 (layout final-5, commit 3aa2ae6) found 171 setup endpoints failing at the slow corner with maximum RC, the worst at -0.702 ns, on paths from ``offset_tap`` to ``branch2``, the one-cycle adder tree of each branch filter.
+The fraction products (``mu`` to ``h2_low``) missed by up to -0.66 ns, as each fraction register drove its multiplies through a chain of four weak fan-out buffers.
+The change is described under Farrow lanes, and the design review lists the findings of its review.
+The synthesized figures in the table below are those of commit 3ee23c4, before the change.
 The outline below is the one that the floorplan stage computes from the synthesized netlist, and it is the goal for layout.
 
 .. list-table::

@@ -208,6 +208,7 @@ class Builder:
             self.table_address = (self.table_address + 1) & 511
         if address == LOOP_GAIN:
             self.kp, self.ki = data & 0xFF, (data >> 8) & 0xFF
+            self.events.append((issue, "gains", None))
         return issue
 
     def read(self, address, expect=0, mask=MASK32, resp=OKAY, any_resp=False):

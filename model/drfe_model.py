@@ -10,6 +10,7 @@ QUEUE_ENTRIES = 4
 CUT_CYCLES = 64
 FILL_MARGIN = 16
 ID_VALUE = 0x44524645
+UNDELIVERED_PAIRS = 11     # last pairs made before a pass end or a data-path restart
 
 
 # VDIF HEADERS
@@ -192,11 +193,10 @@ def log_entry(number, tag, address, fill=False, late=False, corrupt=False, loss=
 class Timing:
     """Latencies inside the block that the interface leaves open, in cycles."""
 
-    def __init__(self, to_dsp=4, to_adc=4, pipeline=16, window=6, take=1, start=1, tag=1, axi=8, queue=0,
+    def __init__(self, to_dsp=4, to_adc=4, window=6, take=1, start=1, tag=1, axi=8, queue=0,
                  release=20, lag=0, turn=5):
         self.to_dsp = to_dsp      # clk_adc state seen in clk_dsp (pointers, header queue)
         self.to_adc = to_adc      # clk_dsp state and restarts seen in clk_adc
-        self.pipeline = pipeline  # pair leaving the engine to out_data
         self.window = window      # words held by the sample window ahead of the lanes
         self.take = take          # reader decision to first word
         self.start = start        # registered sta_time to pass start
@@ -215,11 +215,11 @@ class Timing:
 # gives the same stream, the same log and the same pass lengths. Tags may differ within the tolerance.
 NOMINAL = Timing()
 VARIANTS = [NOMINAL,
-            Timing(2, 2, 8, 3, 0, 1, 0, 4, 0, 0, 0, 1),
-            Timing(7, 7, 30, 10, 3, 2, 2, 16, 44, 60, 60, 7),
-            Timing(3, 6, 12, 4, 2, 1, 1, 12, 10, 40, 20, 3),
-            Timing(6, 3, 24, 8, 1, 2, 0, 6, 36, 5, 50, 6),
-            Timing(5, 5, 20, 6, 1, 1, 1, 10, 12, 30, 10, 4)]
+            Timing(2, 2, 3, 0, 1, 0, 4, 0, 0, 0, 1),
+            Timing(7, 7, 10, 3, 2, 2, 16, 44, 60, 60, 7),
+            Timing(3, 6, 4, 2, 1, 1, 12, 10, 40, 20, 3),
+            Timing(6, 3, 8, 1, 2, 0, 6, 36, 5, 50, 6),
+            Timing(5, 5, 6, 1, 1, 1, 10, 12, 30, 10, 4)]
 
 
 # CYCLE MODEL OF BOTH FAST DOMAINS
@@ -294,8 +294,8 @@ class Segment:
             words += unit.words()
         return words
 
-    def delivered(self, pipeline):
-        return sum(1 for time in self.pair_times if time + pipeline < self.end)
+    def delivered(self):
+        return max(0, len(self.pair_times) - UNDELIVERED_PAIRS)
 
 
 def flags_of(fill=False, late=False, corrupt=False, loss=False):
@@ -384,6 +384,10 @@ class System:
         elif kind == "resume":
             if self.running and self.seg is None:
                 self.open_segment(time)
+        elif kind == "gains":
+            # a pass keeps the gains of its start here, so a run may change them only between passes
+            if self.running:
+                raise ValueError(f"LOOP_GAIN written at {time} during a pass")
         elif kind == "dsp_reset":
             self.dsp_reset_until = args
             self.running = False
@@ -560,7 +564,7 @@ class System:
         self.events = []
         self.sequence = 0
         for time, kind, args in run.events:
-            if kind in ("stop", "arm_now"):
+            if kind in ("stop", "arm_now", "gains"):
                 time += self.t.axi
                 kind = "start" if kind == "arm_now" else kind
             self.schedule(time, kind, args)

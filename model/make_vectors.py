@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from drfe_dsp import MASK32, Resampler, words_to_samples  # noqa: E402
-from drfe_model import System, VARIANTS  # noqa: E402
+from drfe_model import System, UNDELIVERED_PAIRS, VARIANTS  # noqa: E402
 import bench_script as bs  # noqa: E402
 import scenarios  # noqa: E402
 
@@ -71,19 +71,23 @@ class Expected:
             longest = max(variants, key=lambda s: len(s.stream()))
             samples = words_to_samples(longest.stream())
             engine_counts = [len(s.pair_times) for s in variants]
-            delivered = [s.delivered(t.pipeline) for s, t in zip(variants, VARIANTS)]
+            delivered = [s.delivered() for s in variants]
             resampler = Resampler(seg.table, seg.kp, seg.ki)
             ceiling = max(engine_counts) + (0 if seg.end_reason == "end" else 64)
             pairs = resampler.run(samples, limit=ceiling)
             if resampler.overflow:
                 self.fail(f"segment {index}: Farrow value outside 22 bits: {resampler.overflow[:4]}")
-            low = max(0, min(delivered) - 16)
-            if seg.end_reason == "end":
-                low = max(0, len(pairs) - 48)
-            if seg.pass_number in self.builder.min_override:
-                low = self.builder.min_override[seg.pass_number]
             seg.resampler = resampler
             seg.expected = pairs
+            low = max(0, min(delivered) - 16)
+            # a pass ended by its table delivers all its pairs but the last ones, whatever the timing
+            if seg.end_reason == "end":
+                if len(pairs) != len(seg.pair_times):
+                    self.fail(f"segment {index}: {len(pairs)} pairs from the stream, {len(seg.pair_times)} made")
+                pairs = pairs[:max(0, len(pairs) - UNDELIVERED_PAIRS)]
+                low = len(pairs)
+            if seg.pass_number in self.builder.min_override:
+                low = self.builder.min_override[seg.pass_number]
             if pairs:
                 segments.append((low, pairs, seg))
         return segments

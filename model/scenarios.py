@@ -5,8 +5,9 @@ import numpy as np
 import bench_script as bs
 from bench_script import (Builder, ARM_TIME_LO, CONTROL, ERROR_COUNT, FRAME_COUNT, ID, LOG_COUNT,
                           LOOP_FREQ, LOOP_GAIN, PAIR_COUNT, STATUS, SLVERR)
-from drfe_dsp import MASK32, table_from_segments
-from drfe_model import ID_VALUE, PAYLOAD_WORDS, STRIDE, Generated, looks_like_word2, vdif_header
+from drfe_dsp import MASK32, Engine, Lanes, table_from_segments
+from drfe_model import (ID_VALUE, PAYLOAD_WORDS, STRIDE, UNDELIVERED_PAIRS, Generated, looks_like_word2,
+                        vdif_header)
 
 MIN_RESET_PS = 267000
 FRAME = 1024
@@ -105,8 +106,8 @@ def workload():
         for _, _, _, unit in expected.nominal.log:
             if unit.kind != "frame" or any(unit.flags.values()):
                 expected.fail(f"workload has a {unit.kind} {unit.flags}")
-        if len(expected.segments[0][1]) != pairs:
-            expected.fail(f"workload makes {len(expected.segments[0][1])} pairs, not {pairs}")
+        if len(expected.segments[0][2].expected) != pairs:
+            expected.fail(f"workload makes {len(expected.segments[0][2].expected)} pairs, not {pairs}")
 
     b.checks.append(no_fill)
     b.watchdog = b.cursor + 4000
@@ -281,10 +282,16 @@ def loop_latency():
             b.loop_refs = (nostep, off)
             b.notes.append(f"step at stream sample {offset}, first carried by pair {m_step}, corrected at {m_fix}")
 
-            def same_step(expected, m_step=m_step):
+            def same_step(expected, m_step=m_step, m_fix=m_fix):
                 on_model = expected.segments[0][1]
                 if on_model[:2000] != on[:2000]:
                     expected.fail("loop reference does not match the pass")
+                # The figure counts cycles at out_data, so it is 11 only if the output runs without a gap.
+                # Pair m reaches out_data as the engine takes pair m + 11.
+                for result in expected.results:
+                    times = result.segments[0].pair_times[UNDELIVERED_PAIRS:]
+                    if times[m_fix] - times[m_step] != m_fix - m_step:
+                        expected.fail(f"an output gap lies between pairs {m_step} and {m_fix}")
             b.checks.append(same_step)
             return b, end
     raise SystemExit("loop: no step position gives the full loop latency in the model")
@@ -748,6 +755,26 @@ def pass_idle_pass():
     b.read(STATUS, 0, 0xB)
     b.pass_counts(3)
 
+    # passes ended by their table after 11 and 12 pairs deliver none and one
+    counts = {}
+    for length in (UNDELIVERED_PAIRS, UNDELIVERED_PAIRS + 1):
+        b.load_segments([(length, frac(1.5e-6), 0, 0, frac(0.2), frac(2e-5), 0, 0), (0,)])
+        short_start = header_after(b, starts, b.cursor + 200)
+        b.arm(short_start)
+        counts[b.passes - 1] = length - UNDELIVERED_PAIRS
+        b.wait(short_start + 2 * FRAME + 400)
+        b.read(STATUS, 0, 0x3)
+        b.read(PAIR_COUNT, length - UNDELIVERED_PAIRS)
+        b.pair_count()
+
+    def delivered_counts(expected):
+        for pass_number, count in counts.items():
+            got = sum(len(pairs) for _, pairs, seg in expected.segments if seg.pass_number == pass_number)
+            made = [len(seg.pair_times) for seg in expected.nominal.segments if seg.pass_number == pass_number]
+            if got != count or made != [count + UNDELIVERED_PAIRS]:
+                expected.fail(f"pass {pass_number} makes {made} pairs and delivers {got}, not {count}")
+    b.checks.append(delivered_counts)
+
     # a table word written in the cycles around a pass start goes to exactly one table
     short, extra = 200, 240
     swap_table = [(short, frac(2e-6), 0, 0, frac(0.9), frac(1e-4)),
@@ -954,8 +981,65 @@ def doppler_ramp():
     third = header_after(b, starts, b.cursor + 100)
     b.arm(third)
     finish_pass(b, 2, third + 11 * FRAME, 12)
+
+    # an impulse at fraction 0, where each output sample is B0 of one pair alone
+    # The phase turns by an eighth per pair, so a sample rotated with a neighbour's phase shows.
+    b.load_segments([(3000, 0, 0, 0, 0, 1 << 29), (0,)])
+    b.write(LOOP_GAIN, 0)
+    b.adc_wait(b.cursor + 200)
+    starts = []
+    for _ in range(6):
+        starts.append(b.adc_cursor)
+        b.adc_frame(source.header(), impulse_payload())
+        source.advance()
+    fourth = header_after(b, starts, b.cursor + 100)
+    b.arm(fourth)
+    finish_pass(b, 3, fourth + 5 * FRAME, 8)
+
+    # full-scale taps in every sign pattern, at fraction 0 and then 1,023
+    corners_table = [(800, 0, 0, 0, 0, 1 << 29), (2, 0x7FE0_0000), (800, 0, 0, 0, frac(0.3), -(1 << 29)), (0,)]
+    b.load_segments(corners_table)
+    b.adc_wait(b.cursor + 200)
+    starts = []
+    for _ in range(5):
+        starts.append(b.adc_cursor)
+        b.adc_frame(source.header(), corners_payload())
+        source.advance()
+    fifth = header_after(b, starts, b.cursor + 100)
+    b.arm(fifth)
+    finish_pass(b, 4, fifth + 3 * FRAME + 600, 6)
+
+    def fractions(expected):
+        seg = next(s for s in expected.nominal.segments if s.pass_number == 4)
+        engine = Engine(seg.table)
+        lanes = Lanes()
+        counts = {}
+        while not engine.ended:
+            for acc in lanes.acc:
+                counts[acc >> 22] = counts.get(acc >> 22, 0) + 1
+            inc0, inc1, _, _ = engine.values()
+            lanes.advance((inc0, inc1))
+            engine.step()
+        if counts.get(0, 0) < 1600 or counts.get(1023, 0) < 1600:
+            expected.fail(f"corner pass takes fraction 0 {counts.get(0, 0)} and 1,023 {counts.get(1023, 0)} times")
+    b.checks.append(fractions)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
+
+
+def impulse_payload():
+    """I = 64 and Q = -32 at payload sample 5, zero elsewhere."""
+    samples = [(0, 0)] * (2 * PAYLOAD_WORDS)
+    samples[5] = (64, -32)
+    return pack(samples)
+
+
+def corners_payload():
+    """-128 and 127 after a de Bruijn sequence, so every four samples in a row take each sign pattern."""
+    sequence = [0, 0, 0, 0, 1, 0, 0, 1, 1, 0, 1, 0, 1, 1, 1, 1]
+    level = (-128, 127)
+    samples = [(level[sequence[k % 16]], level[sequence[(k + 5) % 16]]) for k in range(2 * PAYLOAD_WORDS)]
+    return pack(samples)
 
 
 RUNS = {"workload": workload, "idle": idle, "loop_latency": loop_latency, "missing_frames": missing_frames,

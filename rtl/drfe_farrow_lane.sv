@@ -75,6 +75,13 @@ module drfe_farrow_lane #(
     return (kind == 0) || ((kind == 1) && (TAPS % 2 == 1) && (t == TAPS / 2));
   endfunction
 
+  // Partial sum of a term. The first takes taps 0 to ceil(TAPS/2) - 1, or for a
+  // mirrored branch the first ceil(P/2) of its P tap pairs, and the second the
+  // rest, the centre tap included.
+  function automatic int half(input int kind, input int t);
+    return (t < ((kind == 0) ? (TAPS + 1) / 2 : (TAPS / 2 + 1) / 2)) ? 0 : 1;
+  endfunction
+
   typedef logic [TAPS*CSD_DIGITS-1:0] digit_mask_t;   // bit t * CSD_DIGITS + k
 
   function automatic digit_mask_t digit_mask(input int branch, input int sign);
@@ -159,15 +166,28 @@ module drfe_farrow_lane #(
   end
 
   // FRACTION PIPELINE
-  // The fraction moves with its pair, and each copy feeds only its own Horner
-  // stage, so a wrap between two pairs never mixes their fractions.
-  logic [6:1][9:0] mu;
+  // The fraction moves with its pair, so a wrap between two pairs never mixes
+  // their fractions. mu[3], mu[5] and mu[7] drive the I multiplies and a second
+  // copy of each drives the Q ones. Both always_ff carry keep, or synthesis
+  // merges the copies and the fraction nets keep their full fanout.
+  logic [7:1][9:0] mu;
+  logic [2:0][9:0] mu_q;   // mu[7], mu[5], mu[3] for Q
 
+  (* keep *)
   always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
     if (!dsp_rst_n) begin
       mu <= '0;
     end else if (pair_advance) begin
-      mu <= {mu[5:1], fraction[31:22]};
+      mu <= {mu[6:1], fraction[31:22]};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      mu_q <= '0;
+    end else if (pair_advance) begin
+      mu_q <= {mu[6], mu[4], mu[2]};
     end
   end
 
@@ -178,6 +198,9 @@ module drfe_farrow_lane #(
     logic [TAPS-1:0][7:0] tap;
     logic [TAPS-1:0][7:0] offset_tap;
     logic [TAPS-1:0][7:0] inverted_tap;
+    logic [2:0][9:0]      factor;
+
+    assign factor = (c == 0) ? {mu[7], mu[5], mu[3]} : mu_q;
 
     // stage 1, taps
     // The taps are registered here so the branch filters get a whole cycle,
@@ -196,19 +219,26 @@ module drfe_farrow_lane #(
     end
 
     // BRANCH FILTERS
-    logic [3:0][BRANCH_WIDTH-1:0] branch;
-    logic [3:0][BRANCH_WIDTH-1:0] branch2;   // stage 2
+    // Stage 2 registers the two partial sums of each branch and stage 3 adds
+    // them. The offset goes into the first partial only. Each partial is as wide
+    // as its branch and the sums wrap at that width, so the branch value is
+    // exact even where one partial alone would not fit.
+    logic [3:0][BRANCH_WIDTH-1:0] branch3;   // stage 3
 
     for (genvar j = 0; j < 4; j++) begin : g_branch
       localparam int MIRROR = mirror(j);
       localparam int OFFSET = branch_offset(j, MIRROR);
+      localparam int WIDTH = signed_width(branch_bound(j));
       localparam digit_mask_t PLUS = digit_mask(j, 1);
       localparam digit_mask_t MINUS = digit_mask(j, -1);
 
+      logic [1:0][WIDTH-1:0] total;
+      logic [1:0][WIDTH-1:0] partial;   // stage 2
+      logic [WIDTH-1:0]      value;     // stage 3
+
       if (MIRROR != 0) begin : g_mirrored
-        logic [TAPS/2-1:0][8:0]  pair;
-        logic [TAPS/2-1:0][8:0]  inverted_pair;
-        logic [BRANCH_WIDTH-1:0] total;
+        logic [TAPS/2-1:0][8:0] pair;
+        logic [TAPS/2-1:0][8:0] inverted_pair;
 
         for (genvar t = 0; t < TAPS / 2; t++) begin : g_pair
           if (MIRROR > 0) begin : g_sum
@@ -220,53 +250,57 @@ module drfe_farrow_lane #(
         end
 
         always_comb begin
-          total = BRANCH_WIDTH'(OFFSET);
+          total = {WIDTH'(0), WIDTH'(OFFSET)};
           for (int t = 0; t < TAPS; t++) begin
             for (int k = 0; k < CSD_DIGITS; k++) begin
               if (paired(MIRROR, t) && PLUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(pair[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(pair[t]) << k);
               end
               if (paired(MIRROR, t) && MINUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(inverted_pair[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(inverted_pair[t]) << k);
               end
               if (single(MIRROR, t) && PLUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(offset_tap[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(offset_tap[t]) << k);
               end
               if (single(MIRROR, t) && MINUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(inverted_tap[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(inverted_tap[t]) << k);
               end
             end
           end
         end
-
-        assign branch[j] = total;
       end else begin : g_plain
-        logic [BRANCH_WIDTH-1:0] total;
-
         always_comb begin
-          total = BRANCH_WIDTH'(OFFSET);
+          total = {WIDTH'(0), WIDTH'(OFFSET)};
           for (int t = 0; t < TAPS; t++) begin
             for (int k = 0; k < CSD_DIGITS; k++) begin
               if (PLUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(offset_tap[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(offset_tap[t]) << k);
               end
               if (MINUS[t * CSD_DIGITS + k]) begin
-                total = total + (BRANCH_WIDTH'(inverted_tap[t]) << k);
+                total[half(MIRROR, t)] = total[half(MIRROR, t)] + (WIDTH'(inverted_tap[t]) << k);
               end
             end
           end
         end
-
-        assign branch[j] = total;
       end
-    end
 
-    always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
-      if (!dsp_rst_n) begin
-        branch2 <= '0;
-      end else if (pair_advance) begin
-        branch2 <= branch;
+      always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+        if (!dsp_rst_n) begin
+          partial <= '0;
+        end else if (pair_advance) begin
+          partial <= total;
+        end
       end
+
+      always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+        if (!dsp_rst_n) begin
+          value <= '0;
+        end else if (pair_advance) begin
+          value <= partial[0] + partial[1];
+        end
+      end
+
+      assign branch3[j] = BRANCH_WIDTH'(signed'(value));
     end
 
     // HORNER STAGES
@@ -285,98 +319,98 @@ module drfe_farrow_lane #(
     logic signed [H1_WIDTH+4:0]   h1_low;
     logic signed [H0_WIDTH+10:0]  y_total;
     logic signed [H0_WIDTH-8:0]   y_wide;
-    logic [B2_WIDTH-1:0]          b2_3;
-    logic [B1_WIDTH-1:0]          b1_3;
+    logic [B2_WIDTH-1:0]          b2_4;
     logic [B1_WIDTH-1:0]          b1_4;
     logic [B1_WIDTH-1:0]          b1_5;
-    logic [B0_WIDTH-1:0]          b0_3;
+    logic [B1_WIDTH-1:0]          b1_6;
     logic [B0_WIDTH-1:0]          b0_4;
     logic [B0_WIDTH-1:0]          b0_5;
     logic [B0_WIDTH-1:0]          b0_6;
     logic [B0_WIDTH-1:0]          b0_7;
+    logic [B0_WIDTH-1:0]          b0_8;
 
-    assign h3 = H3_WIDTH'(signed'(branch2[3]));
+    assign h3 = H3_WIDTH'(signed'(branch3[3]));
 
-    // stage 3, fraction product of H3
+    // stage 4, fraction product of H3
     always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
       if (!dsp_rst_n) begin
         h3_high <= '0;
         h3_low <= '0;
-        b2_3 <= '0;
-        b1_3 <= '0;
-        b0_3 <= '0;
+        b2_4 <= '0;
+        b1_4 <= '0;
+        b0_4 <= '0;
       end else if (pair_advance) begin
-        h3_high <= h3 * signed'({1'b0, mu[2][9:5]});
-        h3_low <= h3 * signed'({1'b0, mu[2][4:0]});
-        b2_3 <= branch2[2][B2_WIDTH-1:0];
-        b1_3 <= branch2[1][B1_WIDTH-1:0];
-        b0_3 <= branch2[0][B0_WIDTH-1:0];
+        h3_high <= h3 * signed'({1'b0, factor[0][9:5]});
+        h3_low <= h3 * signed'({1'b0, factor[0][4:0]});
+        b2_4 <= branch3[2][B2_WIDTH-1:0];
+        b1_4 <= branch3[1][B1_WIDTH-1:0];
+        b0_4 <= branch3[0][B0_WIDTH-1:0];
       end
     end
 
-    // stage 4, H2
+    // stage 5, H2
     assign h2_total = ((H2_WIDTH + 10)'(h3_high) <<< 5) + (H2_WIDTH + 10)'(h3_low)
-                    + ((H2_WIDTH + 10)'(signed'(b2_3)) <<< 10);
+                    + ((H2_WIDTH + 10)'(signed'(b2_4)) <<< 10);
 
     always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
       if (!dsp_rst_n) begin
         h2 <= '0;
-        b1_4 <= '0;
-        b0_4 <= '0;
-      end else if (pair_advance) begin
-        h2 <= h2_total[H2_WIDTH+9:10];
-        b1_4 <= b1_3;
-        b0_4 <= b0_3;
-      end
-    end
-
-    // stage 5, fraction product of H2
-    always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
-      if (!dsp_rst_n) begin
-        h2_high <= '0;
-        h2_low <= '0;
         b1_5 <= '0;
         b0_5 <= '0;
       end else if (pair_advance) begin
-        h2_high <= h2 * signed'({1'b0, mu[4][9:5]});
-        h2_low <= h2 * signed'({1'b0, mu[4][4:0]});
+        h2 <= h2_total[H2_WIDTH+9:10];
         b1_5 <= b1_4;
         b0_5 <= b0_4;
       end
     end
 
-    // stage 6, H1
-    assign h1_total = ((H1_WIDTH + 10)'(h2_high) <<< 5) + (H1_WIDTH + 10)'(h2_low)
-                    + ((H1_WIDTH + 10)'(signed'(b1_5)) <<< 10);
-
+    // stage 6, fraction product of H2
     always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
       if (!dsp_rst_n) begin
-        h1 <= '0;
+        h2_high <= '0;
+        h2_low <= '0;
+        b1_6 <= '0;
         b0_6 <= '0;
       end else if (pair_advance) begin
-        h1 <= h1_total[H1_WIDTH+9:10];
+        h2_high <= h2 * signed'({1'b0, factor[1][9:5]});
+        h2_low <= h2 * signed'({1'b0, factor[1][4:0]});
+        b1_6 <= b1_5;
         b0_6 <= b0_5;
       end
     end
 
-    // stage 7, fraction product of H1
+    // stage 7, H1
+    assign h1_total = ((H1_WIDTH + 10)'(h2_high) <<< 5) + (H1_WIDTH + 10)'(h2_low)
+                    + ((H1_WIDTH + 10)'(signed'(b1_6)) <<< 10);
+
     always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
       if (!dsp_rst_n) begin
-        h1_high <= '0;
-        h1_low <= '0;
+        h1 <= '0;
         b0_7 <= '0;
       end else if (pair_advance) begin
-        h1_high <= h1 * signed'({1'b0, mu[6][9:5]});
-        h1_low <= h1 * signed'({1'b0, mu[6][4:0]});
+        h1 <= h1_total[H1_WIDTH+9:10];
         b0_7 <= b0_6;
       end
     end
 
-    // stage 8, H0 rounded and saturated
+    // stage 8, fraction product of H1
+    always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+      if (!dsp_rst_n) begin
+        h1_high <= '0;
+        h1_low <= '0;
+        b0_8 <= '0;
+      end else if (pair_advance) begin
+        h1_high <= h1 * signed'({1'b0, factor[2][9:5]});
+        h1_low <= h1 * signed'({1'b0, factor[2][4:0]});
+        b0_8 <= b0_7;
+      end
+    end
+
+    // stage 9, H0 rounded and saturated
     // sat8((H0 + 128) >>> 8) equals sat8 of (H1 * mu + B0 * 2^10 + 2^17) >>> 18,
     // so H0 is never formed on its own.
     assign y_total = ((H0_WIDTH + 11)'(h1_high) <<< 5) + (H0_WIDTH + 11)'(h1_low)
-                   + ((H0_WIDTH + 11)'(signed'(b0_7)) <<< 10) + (H0_WIDTH + 11)'(1 << 17);
+                   + ((H0_WIDTH + 11)'(signed'(b0_8)) <<< 10) + (H0_WIDTH + 11)'(1 << 17);
     assign y_wide = y_total[H0_WIDTH+10:18];
 
     always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin

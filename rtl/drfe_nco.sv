@@ -1,6 +1,6 @@
 // Residual carrier NCO and the rotation phases of each pair.
 module drfe_nco #(
-  parameter int PHASE_DELAY = 6     // lane latency less the phasor index and lookup stages
+  parameter int PHASE_DELAY = 7     // lane latency less the phasor index and lookup stages
 ) (
   input  logic        clk_dsp,
   input  logic        dsp_rst_n,

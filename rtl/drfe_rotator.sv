@@ -1,6 +1,6 @@
 // Phasor lookup and rotation of each output pair, driving the output port.
 module drfe_rotator #(
-  parameter int LANE_LATENCY = 8    // pairs from the window taps to the lane samples
+  parameter int LANE_LATENCY = 9    // pairs from the window taps to the lane samples
 ) (
   input  logic        clk_dsp,
   input  logic        dsp_rst_n,
