@@ -14,11 +14,12 @@ file mkdir $reports
 # CLOCK SKEW ON THE ROUTED DATABASE
 # The routed wires were extracted in a session of their own. The edits are routed here, and the timing repair
 # that follows reads them extracted again.
-read_spef $::env(FLOW_BUILD)/5_route.spef
+read_corner_spef $::env(FLOW_BUILD)/5_route.spef
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Routed: $line"
 }
 eco_begin $block
+trim_clk_cfg $block
 balance_clock_skew $block {clk_dsp clk_adc}
 eco_end $block $reports/clock_eco_drc.rpt $reports/clock_eco_antennas.rpt
 

@@ -249,3 +249,51 @@ proc balance_clock_skew {block clocks} {
   }
   puts "CLOCK SKEW: $removed_total chain buffers removed, $added buffers added"
 }
+
+# CLK_CFG AGAINST CLK_DSP
+# The crossings between clk_cfg and clk_dsp are timed, and clk_cfg's mean arrival is kept within 0.3 ns of
+# clk_dsp's. The tree stage matched them on placement estimates, and routing left clk_cfg 0.254 ns late in run
+# signoff-3. With the extracted wires loaded, delay cells at clk_cfg's port are taken out while it is more than
+# 0.1 ns late, the longest that still fits first, or buffers added while it is more than 0.1 ns early.
+proc trim_clk_cfg {block} {
+  report_clock_arrivals {clk_dsp clk_cfg} slow
+  set late [expr {[dict get $::clock_mean clk_cfg slow] - [dict get $::clock_mean clk_dsp slow]}]
+  set removed 0
+  set added 0
+  if {$late > 0.1} {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {![string match clk_cfg_delay* [$inst getName]]} continue
+      set delay [expr {[skew_pin_time [$inst getName]/X clk_cfg] - [skew_pin_time [$inst getName]/A clk_cfg]}]
+      lappend cells [list [$inst getName] $delay]
+    }
+    set excess $late
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+      lassign $entry name delay
+      if {$excess - $delay < -0.05} continue
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [loads_of $output] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set excess [expr {$excess - $delay}]
+      incr removed
+      if {$excess <= 0.1} break
+    }
+  } elseif {$late < -0.1} {
+    set port_net [[$block findBTerm clk_cfg] getNet]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[lindex [loads_of $port_net] 0] getInst] getLocation] x y
+    for {set step 1} {$step <= int(ceil((-$late - 0.1) / 0.12))} {incr step} {
+      incr added
+      add_buffer $block $port_net [loads_of $port_net] clk_cfg_trim$added [expr {double($x) / $dbu + 6 * $step}] \
+        [expr {double($y) / $dbu}] sg13g2_buf_2
+    }
+  }
+  puts [format "CLK_CFG: %.3f ns after clk_dsp before the edits, %d delay cells removed, %d buffers added" \
+    $late $removed $added]
+}

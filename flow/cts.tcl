@@ -82,6 +82,40 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -dont_use_dummy_load
+
+# LEAF BUFFERS
+# The tree builder puts a small tree's buffers at the branch points of its H-tree rather than among their
+# registers: in run signoff-3 leaf buffers stood up to 385 um from their registers, and 24 register clock pins
+# read up to 540 ps of slew at the typical corner, against sign-off's 150 ps. A tree buffer that drives only
+# register and macro clock pins moves to their centre when it stands more than 30 um from it, before the clock
+# nets are repaired, so that the long wire lies on its input, driven by the stage above.
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [loads_of $net] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match sg13g2_*df* [$master getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set inst [$driver getInst]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) <= 30 * $dbu} continue
+  $inst setLocation $x $y
+  incr leaves_moved
+}
+puts "Leaf buffers: $leaves_moved moved to their registers"
 repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

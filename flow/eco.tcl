@@ -10,9 +10,10 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
 # PARASITICS
-# The routed wires were extracted in a session of their own, and the SPEF serves both corners. Nets that the
+# The routed wires were extracted in a session of their own, at maximum RC for the slow corner and minimum RC
+# for the fast one. Nets that the
 # repair changes are then estimated from their new global routes.
-read_spef $::env(FLOW_BUILD)/5_clock.spef
+read_corner_spef $::env(FLOW_BUILD)/5_clock.spef
 foreach corner {slow fast} {
   puts [format "TIMING before ECO, func %s: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
@@ -20,22 +21,30 @@ foreach corner {slow fast} {
 }
 
 # REPAIR
-# The clock trees were balanced on the routed wires in the stage before. Slew, capacitance and fanout come first:
-# in run signoff-1, hold buffers that the previous repair had put in front of frame-buffer inputs drove them at
-# 1.4 ns of slew, and Liberty's fanout limit of 8 was not set for the repairer. Then the worst setup paths at the
-# slow corner, and hold last, at both corners, with a margin above the 0.08 ns by which sign-off found hold worse
-# than this stage's estimate in run signoff-1. Slew and capacitance are checked again behind the hold buffers,
-# and hold once more behind that.
+# The clock trees were balanced on the routed wires in the stage before. Slew, capacitance and fanout come first,
+# with Liberty's fanout limit of 8 and margins of 10%. scan_en is freed from case analysis for it, as at
+# placement, since the clock gate clones hang on its nets. Then setup at the slow corner on every failing
+# endpoint, with a small margin, and hold at both corners with a margin of 0.05 ns. Slew and capacitance are
+# checked again behind the hold buffers (run signoff-3: frame-buffer A_DIN pins at 1.2 ns of slew in the
+# typical corner), and hold once more behind that.
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Clock ECO: $line"
 }
 eco_begin $block
 set_max_fanout 8 [current_design]
+set cells_before [llength [$block getInsts]]
+set area_before [rsz::design_area]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+puts [format "Repair after routing: %d cells and %.0f um2 added" [expr {[llength [$block getInsts]] - $cells_before}] \
+  [expr {([rsz::design_area] - $area_before) * 1e12}]]
 foreach corner {slow fast} {
   puts [format "TIMING after repair (estimated), func %s: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns" \
     $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

@@ -13,7 +13,7 @@ file mkdir $reports
 # 36 scan paths into the frame buffers' capture registers missed hold by up to 0.235 ns after routing, although
 # the tree stage had repaired shift hold on estimates. The buffers go on scan inputs, which the functional modes
 # do not time.
-read_spef $::env(FLOW_BUILD)/5_eco.spef
+read_corner_spef $::env(FLOW_BUILD)/5_eco.spef
 foreach corner {slow fast} {
   puts [format "TIMING before ECO, shift %s: setup WNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \

@@ -92,4 +92,4 @@ write_verilog $::env(FLOW_BUILD)/6_final.v
 # PARASITICS
 # Extraction drops the router's patches from the database, so it comes after the database and DEF are written.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/6_final.spef
+write_corner_spef $::env(FLOW_BUILD)/6_final.spef

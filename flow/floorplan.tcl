@@ -12,12 +12,14 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned utilization, and the die is 1.6 times as
-# wide as it is tall. Rows are 3.78 um and sites 0.48 um, so the core is rounded to them.
-set utilization 0.54
-set aspect 1.6
+# The outline was fixed at RTL freeze, when the synthesized cells and the macros filled 54% of this core at an
+# aspect of 1.6, and an RTL change now moves the utilization, not the die. Rows are 3.78 um and sites 0.48 um.
 set margin_x 10.08
 set margin_y 11.34
+set core_width 2231.04
+set core_height 1383.48
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,14 +31,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
-set constant [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / 0.48) * 0.48}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / 3.78) * 3.78}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

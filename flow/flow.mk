@@ -32,7 +32,7 @@ timing: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/timing_$(mode).rpt)
 # SYNTHESIS
 # ORFS synthesis only. The platform bars the scan clock gate, so the list is given again without it.
 $(FLOW_BUILD)/1_synth.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl
+	@$(FLOW_STAMP) $@ $(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl flow/abc.script
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
 	@mkdir -p $(FLOW_LOG)
@@ -148,7 +148,7 @@ $(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/4_1_tree.stamp
 	$(call flow_openroad,cts,flow/cts.tcl,$(FLOW_LATE))
 
 $(FLOW_BUILD)/4_2_repair.stamp: $(FLOW_BUILD)/4_1_tree.odb FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/clock_report.tcl flow/timing.tcl \
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/repair.tcl flow/clock_report.tcl flow/timing.tcl \
 	  flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_2_repair.stamp
@@ -253,3 +253,20 @@ stage-timing: $(FLOW_BUILD)/$(STAGE).odb
 	  FLOW_CORNERS=$$corner openroad -no_init -exit flow/report_layout.tcl \
 	  > $(FLOW_LOG)/timing_$(STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  grep '^TIMING\|^CLOCK' $(FLOW_LOG)/timing_$(STAGE)_$${mode}_$$corner.log; done; done
+
+# CORRELATION
+# A routed stage timed from placement estimates and from its extraction, each mode in a session of its own.
+.PHONY: correlation
+correlation: $(FLOW_BUILD)/$(STAGE).odb
+	@mkdir -p $(FLOW_LOG)
+	for mode in func shift capture; do \
+	  $(FLOW_ENV) FLOW_THREADS=1 STAGE=$(STAGE) MODE=$$mode MODE_SDC=$(abspath constraints)/$$mode.sdc \
+	  openroad -no_init -exit flow/correlate.tcl > $(FLOW_LOG)/correlation_$(STAGE)_$$mode.log 2>&1 || exit 1; \
+	  grep '^CORRELATION' $(FLOW_LOG)/correlation_$(STAGE)_$$mode.log; done
+
+# PICTURES
+# The routed layout and the placement after the tree stage, with each unit in its own colour, for runs/.
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/4_cts.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/6_final.odb runs/layout.png
+	$(PYTHON_EXE) scripts/placement_picture.py $(FLOW_BUILD)/4_cts.odb runs/placement.png

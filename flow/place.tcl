@@ -2,6 +2,36 @@ read_db $::env(FLOW_BUILD)/3_scan.odb
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
+# MACRO INPUTS
+# The frame buffers share their write data, so one driver served pins of two or more macros and its wire ran
+# round a macro: in run signoff-3 frame-buffer A_DIN pins saw 1.2 ns of slew at the typical corner, against the
+# SRAM's 0.476 ns. Each macro input whose net also reaches another cell gets a buffer of its own at the pin, so
+# that every hold chain the later stages add ends in a strong driver at the pin.
+set block [ord::get_db_block]
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] <= 2} continue
+    incr pin_buffers
+    set name pin_buffer_$pin_buffers
+    set buffer [odb::dbInst_create $block $pin_buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "Macro inputs: $pin_buffers pin buffers"
+detailed_placement
+
 # REPAIR
 # Case analysis holds scan_en at 0 in the flow's SDC, and repair_design leaves a constant net alone, so scan_en
 # (about 5,900 SCE and mux pins) is freed while the electrical repair builds its buffer tree.

@@ -1,6 +1,6 @@
 read_db $::env(FLOW_BUILD)/$::env(STAGE).odb
 source [file join [file dirname [info script]] libraries.tcl]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_corner_rc
 source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -14,9 +14,9 @@ if {[regexp {^(5_route|5_clock|5_eco|6_)} $::env(STAGE)]} {
     set spef $::env(FLOW_BUILD)/reports/$::env(STAGE)_$::env(MODE)_$::env(FLOW_CORNERS).spef
     file mkdir [file dirname $spef]
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $spef
+    write_corner_spef $spef
   }
-  read_spef $spef
+  read_corner_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,6 +1,6 @@
 read_db $::env(FLOW_BUILD)/3_place.odb
 source [file join [file dirname [info script]] libraries.tcl]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_corner_rc
 read_sdc $::env(MODE_SDC)
 estimate_parasitics -placement
 

@@ -26,6 +26,10 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+
+# ABC's area script less its buffering step, since the floorplan removes those buffers and placement repairs
+# fanout from real positions.
+lset abc_args 1 [file join [file dirname $::env(SYNTH_SCRIPT)] abc.script]
 abc {*}$abc_args
 splitnets
 opt_clean -purge

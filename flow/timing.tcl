@@ -1,7 +1,7 @@
 # PARASITICS AND LAYERS
 # Crowding Metal2 slows the router most on this kit, so the estimates reserve more of Metal2 and Metal3 than of
 # the layers above.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_corner_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
