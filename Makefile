@@ -36,7 +36,8 @@ ci: sims flow-ci function
 # The flow is rebuilt to the GDS where its inputs changed, then the sign-off run, the hand-off views and the own
 # checks follow, each check with its bad case. A failing step stops none of the others, and fails the target.
 OWN_CHECKS = sims gating-bench gating-bench-bad check-floorplan clock-check clock-check-bad scan-shift scan-shift-bad \
-  idle-power idle-power-bad topmetal2-check topmetal2-check-bad
+  idle-power idle-power-bad topmetal2-check topmetal2-check-bad handoff-timing-check handoff-timing-check-bad \
+  handoff-lef-check handoff-lef-check-bad ir-crossings
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: $(FLOW_BUILD)/6_final.gds
