@@ -173,7 +173,7 @@ The RTL loses 10 pairs at a pass end before the change and 11 after (the workloa
      - The loop figure counts cycles at ``out_data`` and equals the 11-pair loop only if ``out_valid`` has no gap between the step and its correction. With the reader close behind the writer and the step at pair 995, the bench printed 19 cycles.
      - medium
      - The interface specification requires a gapless stretch for the measurement. The model refuses a step placement at which any of its timings puts an output gap between step and correction, and it refused the placement at pair 995.
-     - ``test=loop_latency`` (step mid-frame), through the model's check; the bench itself does not yet fail on a gap
+     - ``test=loop_latency`` (step mid-frame): the model refuses a placement with a gap, and the bench fails when ``out_valid`` has a gap inside the window (seen on a placement at pair 995)
    * - 26
      - "``LOOP_GAIN`` is sampled for each pair" did not say which pair takes a write, and with the deeper lanes the pair in the loop filter at a given cycle is one pair earlier.
      - medium

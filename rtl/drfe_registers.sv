@@ -294,6 +294,9 @@ module drfe_registers (
 
   // COUNTERS
   // The events are registered first, to keep the reconciler's decision out of the counter paths.
+  // The counters clear on the registered pass start, one cycle after the start decision, which
+  // keeps the station-time compare off the enables of their clock gates. The data path is still
+  // in its restart then, so no event falls between the two cycles.
   logic        log_write_seen;
   logic        fill_seen;
   logic        late_seen;
@@ -333,7 +336,7 @@ module drfe_registers (
       corrupt_count <= '0;
       loss_count <= '0;
       pair_count <= '0;
-    end else if (starting) begin
+    end else if (pass_start) begin
       log_count <= '0;
       fill_count <= '0;
       late_count <= '0;

@@ -3,6 +3,7 @@ Mutants
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them.
 The first two rows are ``signoff run signoff/drfe.toml --only lock,design,bench,mutants``, the second from a clean clone of commit 3fdbb76; function-3 added coverage, and signoff-2 and signoff-3 gave the same counts as function-3.
+The last two rows are the same run on copies of the project at 23184ce whose ``signoff/drfe.toml`` has no ``[[extra_bench]]``, so they count the main bench alone.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,12 @@ The first two rows are ``signoff run signoff/drfe.toml --only lock,design,bench,
    * - with the gating bench (run function-3 at 2f615f0; the same in signoff-3)
      - 28 of 30 (93%)
      - 18 of 20 (90%)
+   * - main bench alone, before the repeated passes (23184ce, ``/var/cache/drfe-mut/out0``)
+     - 25 of 30 (83%)
+     - 16 of 20 (80%)
+   * - main bench alone, with the repeated passes in the idle run (``/var/cache/drfe-mut/out2``)
+     - 25 of 30 (83%)
+     - 17 of 20 (85%)
 
 The first draw left nine survivors.
 We gave the bench four better tests, all in existing runs.
@@ -53,7 +60,7 @@ Its one run (``+test=gating``) takes 0.2 s and checks what the specification's c
 It catches mutants 10 and 28 (gate-hold counter), 20 and 96 (``test_mode_sync`` in the clk_adc idle-gate enable) and 105 (``bank_full`` inverted in the polynomial engine).
 Each of its other checks fails on a hand-made change to a copy of the RTL: ``tests/cases/gating_bench/`` holds the changes (patches against ``rtl/``, the five mutants among them), and ``make gating-bench-bad`` applies each one, builds the bench with Verilator and the kit's cell and SRAM models, and requires BENCH FAIL.
 When the targets were added, all 15 failed as they should and ``make gating-bench`` passed on the RTL; both run in ``make signoff`` with the other own checks.
-An extra bench does not count at a release, where the main bench alone gives 25 of 30 and 16 of 20.
+An extra bench does not count at a release, where the main bench alone gives 25 of 30 and 17 of 20.
 
 Two survivors of the whole draw remain, within its bar of 26:
 
@@ -64,3 +71,48 @@ Two of the control draw remain: ``drfe_timetag.sv`` line 385 (the three-stage re
 Both are readings of the RTL that were not simulated.
 
 The bench also found two statements in the documents that the RTL does not bear out, and both documents were corrected: a clk_dsp reset opens the idle gates and starts the 16-cycle hold, rather than closing them (specification, clock roots), and a few fast-clock pulses pass the idle gates when ``test_mode`` rises (integration, test mode).
+
+Repeated passes in the main bench
+---------------------------------
+
+The idle run has no pass in its script, so the bench adds two of its own after the script's last step.
+It resets all three domains, writes 0x0102 to LOOP_GAIN, loads the gating bench's table (segments of 600 and 400 pairs, then the closing segment) and arms a pass with ARM_TIME at 0.
+Five frames follow, with payloads from a hash of the frame and word number, and the pass ends at the closing segment.
+The table is then loaded again and the pass repeated with the same frames.
+Both passes must reach the running state, the first must give at least 900 pairs, and the two must give the same pairs.
+All of it is read at ``out_data``, ``out_valid`` and the AXI4-Lite port.
+
+This catches mutant 105 (``bank_full`` inverted in the polynomial engine), as the gating bench does.
+With that change the first segment is loaded a cycle before its last word arrives, so the second pass starts from the third phase difference that the closing segment left behind, and pair 3 is the first to differ.
+Only pairs are counted, so the check does not depend on the pipeline depth: on the RTL with one more Farrow stage each pass gave 989 pairs, against 990 before, and the run passed.
+The idle run now ends at 206 us instead of 105 us, and the twelve runs took 13.0 s together on the RTL.
+The gatesim check also passed every run on the synthesized and final netlists then in ``build/flow``, from all four starts (``/var/cache/drfe-mut/out3``).
+
+Each new check was seen to fail on a change in ``tests/cases/gating_bench/``, applied to a copy of the RTL and run as ``+test=idle`` on a Verilator build with the kit's cell and SRAM models.
+The script part of the idle run passed on all four changes, so each failure came from the new check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - ``no_arm.diff``
+     - bench pass 0 never ran
+   * - ``no_output.diff``
+     - bench pass 0 gave 0 pairs, fewer than 900
+   * - ``mutant_105.diff``
+     - a pair differs between the two passes
+   * - ``no_end.diff``
+     - the watchdog ends the wait for the idle state
+
+Idle gates and the main bench
+-----------------------------
+
+The gating bench's checks were also tried inside the main bench's idle run, with its probe bound to every ``sg13g2_slgcp_1`` from ``tb/drfe_tb.sv``.
+That bench caught 28 of 30 and 18 of 20 on its own (mutants 10, 20, 28, 96 and 105, all in the idle run), and every run passed on the RTL (run folder ``/var/cache/drfe-mut/out1``).
+The design check failed it, however, with ``bench/inside: 1 places where the bench reaches inside the design: tb/drfe_tb.sv:211 bind sg13g2_slgcp_1``.
+The main bench may not reach inside ``dut``, so the probe stays in the gating bench.
+
+Mutants 10, 20, 28 and 96 change only when the idle gates close or open, and every gated register is held in the data-path restart whenever they differ.
+No port shows them, so the main bench alone stays one short of the release bar of 26 in the draw over all modules.
+The control draw meets its bar of 14 with 17.

@@ -47,6 +47,11 @@ module drfe_tb;
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_LOOP_GAIN = 12'h014;
+  localparam logic [11:0] REG_TABLE_ADDR = 12'h018;
+  localparam logic [11:0] REG_TABLE_DATA_LO = 12'h01C;
+  localparam logic [11:0] REG_TABLE_DATA_HI = 12'h020;
   localparam logic [11:0] REG_LOG_ADDR = 12'h028;
   localparam logic [11:0] REG_LOG_DATA_LO = 12'h02C;
   localparam logic [11:0] REG_LOG_DATA_HI = 12'h030;
@@ -57,6 +62,8 @@ module drfe_tb;
   localparam logic [31:0] ID_VALUE = 32'h4452_4645;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] PASS_IDLE = 2'd0;
+  localparam logic [1:0] PASS_RUNNING = 2'd2;
   localparam logic [31:0] IDLE_DATA = 32'h0000_0200;
   localparam longint FIRST_EDGE_PS = 5000;
   localparam longint STA_DRIVE_PS = 1000;
@@ -184,6 +191,19 @@ module drfe_tb;
   logic [31:0] last_pair = '0;
   logic changed_between = 1'b0;
 
+  // REPEATED PASS STATE
+  localparam int REPEAT_FRAMES = 5;
+  localparam int MAX_PAIRS = 4096;
+  localparam longint REPEAT_WATCHDOG_CYCLES = 40000;
+
+  logic repeat_phase = 1'b0;
+  logic repeat_stream = 1'b0;
+  int stream_word = 0;
+  logic recording = 1'b0;
+  int pass_index = 0;
+  int pass_pairs [2];
+  logic [31:0] pass_record [2][MAX_PAIRS];
+
   function automatic void fail(input string text);
     errors++;
     if (errors <= max_errors) $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, dsp_cycle, text);
@@ -241,7 +261,8 @@ module drfe_tb;
       high_ps = period_ps / 2;
       clk_adc = 1'b1;
       wait_ps(2000);
-      adc_step();
+      if (repeat_stream) repeat_stream_step();
+      else adc_step();
       wait_ps(high_ps - 2000);
       clk_adc = 1'b0;
       wait_ps(period_ps - high_ps);
@@ -371,6 +392,10 @@ module drfe_tb;
     logic have;
     longint quiet;
     if (!started) return;
+    if (repeat_phase) begin
+      record_pair();
+      return;
+    end
     if (!out_valid) begin
       if (segment_open && out_data !== last_pair) changed_between = 1'b1;
       return;
@@ -988,8 +1013,190 @@ module drfe_tb;
     end
     latency = pair_stamp[segment_first[on] + correction_index[on]] - pair_stamp[segment_first[on] + step_index[on]];
     $display("step at pair %0d, first correction at pair %0d", step_index[on], correction_index[on]);
+    // The figure counts cycles, so it holds only if out_valid was high in every cycle of the window.
+    if (latency != longint'(correction_index[on] - step_index[on])) begin
+      fail($sformatf("out_valid has a gap between pairs %0d and %0d (%0d cycles for %0d pairs)", step_index[on],
+                     correction_index[on], latency, correction_index[on] - step_index[on]));
+      return;
+    end
     $display("FIGURE loop_latency_cycles %0d", latency);
     if (latency > 12) fail($sformatf("loop latency %0d cycles exceeds 12", latency));
+  endtask
+
+  // REPEATED PASSES
+  // The idle run ends with two passes of the bench's own over the same table, gains and stream.
+  // They must give the same pairs, as the output depends on nothing else.
+  task automatic dsp_cycles(input int count);
+    repeat (count) @(posedge clk_dsp);
+  endtask
+
+  // All three resets for 40 clk_cfg cycles, above the 16 that the interface asks for.
+  task automatic reset_domains();
+    axi_idle();
+    adc_rst_n = 1'b0;
+    dsp_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (40) @(posedge clk_cfg);
+    #2.0;
+    adc_rst_n = 1'b1;
+    dsp_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cfg_next();
+  endtask
+
+  task automatic bench_write(input logic [11:0] address, input logic [31:0] data);
+    write_checked(address, data, OKAY, 1'b0, 1'b1);
+  endtask
+
+  // With no limit on the tries, only the watchdog ends the wait.
+  task automatic wait_pass_state(input logic [1:0] state, input int tries, output logic reached);
+    logic [31:0] status;
+    reached = 1'b0;
+    for (int n = 0; tries == 0 || n < tries; n++) begin
+      read_checked(REG_STATUS, status, 0, 0, OKAY, 1'b0, 1'b0);
+      if (status[1:0] == state) begin
+        reached = 1'b1;
+        return;
+      end
+      dsp_cycles(16);
+    end
+  endtask
+
+  // Segment table
+  // Segment 0 has no third phase difference and the closing segment has one, so a first
+  // segment that took any of the closing segment's words would show in the phase.
+  function automatic logic [63:0] table_word(input int word);
+    case (word)
+      0: return 64'd600;
+      1: return 64'h0000_0000_0100_0000;
+      2: return 64'h0000_0000_0000_1000;
+      3: return 64'h0000_0000_0000_0000;
+      4: return 64'h0000_0000_1234_5678;
+      5: return 64'h0000_0000_0123_4567;
+      6: return 64'h0000_0000_0001_0000;
+      7: return 64'h0000_0000_0000_0000;
+      8: return 64'd400;
+      9: return 64'h0000_FFFF_FF00_0000;
+      10: return 64'h0000_0000_0000_0000;
+      11: return 64'h0000_0000_0000_0010;
+      12: return 64'h0000_0000_8000_0000;
+      13: return 64'h0000_0000_FF00_0000;
+      14: return 64'h0000_0000_0000_2000;
+      15: return 64'h0000_0000_0000_0040;
+      16: return 64'd0;
+      17: return 64'h0000_0000_0200_0000;
+      18: return 64'h0000_0000_0000_4000;
+      19: return 64'h0000_0000_0000_0100;
+      20: return 64'h0000_0000_4000_0000;
+      21: return 64'h0000_0000_0200_0000;
+      22: return 64'h0000_0000_0004_0000;
+      default: return 64'h0000_0000_0020_0000;
+    endcase
+  endfunction
+
+  task automatic load_table();
+    logic [63:0] value;
+    bench_write(REG_TABLE_ADDR, 32'd0);
+    for (int word = 0; word < 24; word++) begin
+      value = table_word(word);
+      bench_write(REG_TABLE_DATA_LO, value[31:0]);
+      bench_write(REG_TABLE_DATA_HI, value[63:32]);
+    end
+  endtask
+
+  // Digitizer stream
+  // Both passes get the same frames, with payloads from a hash of the frame and word number.
+  function automatic logic [31:0] payload_word(input int frame, input int word);
+    logic [31:0] state;
+    logic [31:0] value;
+    state = 32'h9E37_79B9 * 32'(frame * 1024 + word + 1);
+    state = state ^ (state >> 15);
+    state = state * 32'h85EB_CA6B;
+    state = state ^ (state >> 13);
+    for (int lane = 0; lane < 4; lane++) value[8 * lane +: 8] = 8'($signed(state[8 * lane +: 8]) >>> 1);
+    if (value[31:29] == 3'b000 && value[23:0] == 24'd512) value[29] = 1'b1;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] frame_word(input int frame, input int word);
+    case (word)
+      0: return {2'b00, 30'd5000};
+      1: return 32'(frame);
+      2: return 32'd512;
+      3, 4, 5, 6, 7: return 32'd0;
+      default: return payload_word(frame, word);
+    endcase
+  endfunction
+
+  function automatic void repeat_stream_step();
+    if (stream_word < REPEAT_FRAMES * 1024) begin
+      adc_valid = 1'b1;
+      adc_data = frame_word(stream_word / 1024, stream_word % 1024);
+      stream_word++;
+    end else begin
+      adc_valid = 1'b0;
+      adc_data = IDLE_DATA;
+      repeat_stream = 1'b0;
+    end
+  endfunction
+
+  function automatic void record_pair();
+    if (!out_valid || !recording) return;
+    if (pass_pairs[pass_index] < MAX_PAIRS) pass_record[pass_index][pass_pairs[pass_index]] = out_data;
+    pass_pairs[pass_index]++;
+  endfunction
+
+  // Passes
+  // A pass is armed with ARM_TIME at its reset value 0, so it starts as soon as the arm reaches clk_dsp.
+  task automatic run_bench_pass(input int index);
+    logic reached;
+    pass_index = index;
+    pass_pairs[index] = 0;
+    recording = 1'b1;
+    bench_write(REG_CONTROL, 32'h1);
+    wait_pass_state(PASS_RUNNING, 20, reached);
+    if (!reached) begin
+      fail($sformatf("bench pass %0d never ran", index));
+      recording = 1'b0;
+      return;
+    end
+    dsp_cycles(32);
+    stream_word = 0;
+    repeat_stream = 1'b1;
+    wait_pass_state(PASS_IDLE, 0, reached);
+    wait (!repeat_stream);
+    recording = 1'b0;
+    $display("bench pass %0d: %0d pairs", index, pass_pairs[index]);
+  endtask
+
+  task automatic compare_passes(input int first, input int second);
+    int count;
+    if (pass_pairs[first] < 900)
+      fail($sformatf("bench pass %0d gave %0d pairs, fewer than the 1,000 of its table less the pipeline", first,
+                     pass_pairs[first]));
+    count = pass_pairs[first] > pass_pairs[second] ? pass_pairs[first] : pass_pairs[second];
+    if (count > MAX_PAIRS) count = MAX_PAIRS;
+    for (int pair = 0; pair < count; pair++) begin
+      if (pair >= pass_pairs[first] || pair >= pass_pairs[second] || pass_record[first][pair] !== pass_record[second][pair]) begin
+        fail($sformatf("pair %0d differs between bench passes %0d and %0d (0x%08h and 0x%08h, %0d and %0d pairs in all)",
+                       pair, first, second, pass_record[first][pair], pass_record[second][pair], pass_pairs[first],
+                       pass_pairs[second]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_repeated_passes();
+    $display("repeated passes from cycle %0d", dsp_cycle);
+    repeat_phase = 1'b1;
+    watchdog_cycles = dsp_cycle + REPEAT_WATCHDOG_CYCLES;
+    reset_domains();
+    bench_write(REG_LOOP_GAIN, 32'h0000_0102);
+    load_table();
+    run_bench_pass(0);
+    load_table();
+    run_bench_pass(1);
+    compare_passes(0, 1);
   endtask
 
   task automatic run_cfg_script();
@@ -1092,6 +1299,7 @@ module drfe_tb;
         OP_NOTE: $display("note %0d at cycle %0d", argument, dsp_cycle);
         OP_TEST_MODE: do_test_mode(int'(argument[7:0]));
         OP_END: begin
+          if (test == "idle") run_repeated_passes();
           finish_run();
           return;
         end
