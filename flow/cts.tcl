@@ -88,7 +88,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # registers: in run signoff-3 leaf buffers stood up to 385 um from their registers, and 24 register clock pins
 # read up to 540 ps of slew at the typical corner, against sign-off's 150 ps. A tree buffer that drives only
 # register and macro clock pins moves to their centre when it stands more than 30 um from it, before the clock
-# nets are repaired, so that the long wire lies on its input, driven by the stage above.
+# nets are repaired, so that the long wire lies on its input, driven by the stage above. A buffer whose pins
+# spread over more than 120 um (half the perimeter of their box) stays: their centre can lie on a macro, and
+# in run cts-5c such moves left frame-buffer capture registers behind wires round the macros, 1.6 ns late.
 set leaves_moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -107,6 +109,9 @@ foreach net [$block getNets] {
     lappend ys $y
   }
   if {![llength $xs]} continue
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]}]
+  if {$spread > 120 * $dbu} continue
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   set inst [$driver getInst]

@@ -147,9 +147,10 @@ proc extract_here {spef} {
     }
   }
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  write_corner_spef $spef
+  set scaled [file rootname $spef]_$::corner.spef
+  read_spef [expr {[file exists $scaled] ? $scaled : $spef}]
+  file delete {*}[glob [file rootname $spef]*.spef]
 }
 
 set routed 0
@@ -159,7 +160,8 @@ foreach net [$block getNets] {
     break
   }
 }
-set spef [file rootname $database].spef
+# The slow corner is timed with maximum RC and the fast one with minimum RC, from the stage's scaled copies.
+set spef [file rootname $database]_$corner.spef
 if {!$routed} {
   estimate_parasitics -placement
   set parasitics "estimated from placement, since [file tail $database] has no routing"
@@ -170,13 +172,13 @@ if {!$routed} {
   set short [clock_nets_short $drivers]
   if {[llength $short]} {
     extract_here $runs/${mode}_$corner.spef
-    set parasitics "extracted with IHP_rcx_patterns.rules, since [file tail $spef] left [llength $short] clock\
-      nets without full parasitics"
+    set parasitics "extracted with IHP_rcx_patterns.rules and scaled for the corner, since [file tail $spef] left\
+      [llength $short] clock nets without full parasitics"
     set short [clock_nets_short $drivers]
   }
 } else {
   extract_here $runs/${mode}_$corner.spef
-  set parasitics "extracted with IHP_rcx_patterns.rules"
+  set parasitics "extracted with IHP_rcx_patterns.rules and scaled for the corner"
   set short [clock_nets_short $drivers]
 }
 
