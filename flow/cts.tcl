@@ -20,7 +20,43 @@ proc register_point {iterm} {
   return [list $x $y]
 }
 
+# Registers on both sides of a macro are split at the macro first: in run cts-5c a gate above a frame-buffer row
+# drove capture registers below it too, and its tree's wires went round the row, 2 ns late on global routes.
+proc macro_split {loads} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {axis low high across_low across_high} [list 1 $y0 $y1 $x0 $x1 0 $x0 $x1 $y0 $y1] {
+      set before {}
+      set after {}
+      set overlap 0
+      foreach iterm $loads {
+        set point [register_point $iterm]
+        set along [lindex $point $axis]
+        set across [lindex $point [expr {1 - $axis}]]
+        if {$across >= $across_low && $across <= $across_high} {
+          set overlap 1
+        }
+        if {$along < ($low + $high) / 2} {
+          lappend before $iterm
+        } else {
+          lappend after $iterm
+        }
+      }
+      set below [llength [lmap iterm $before {expr {[lindex [register_point $iterm] $axis] < $low ? 1 : [continue]}}]]
+      set above [llength [lmap iterm $after {expr {[lindex [register_point $iterm] $axis] > $high ? 1 : [continue]}}]]
+      if {$overlap && $below && $above} {
+        return [list $before $after]
+      }
+    }
+  }
+  return {}
+}
+
 proc register_groups {loads dbu} {
+  set halves [macro_split $loads]
+  if {[llength $halves]} {
+    return [concat [register_groups [lindex $halves 0] $dbu] [register_groups [lindex $halves 1] $dbu]]
+  }
   set xs [lmap iterm $loads {lindex [register_point $iterm] 0}]
   set ys [lmap iterm $loads {lindex [register_point $iterm] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -34,6 +70,14 @@ proc register_groups {loads dbu} {
   set half [expr {$count / 2}]
   return [concat [register_groups [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] $dbu] \
     [register_groups [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $dbu]]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 set clones 0
