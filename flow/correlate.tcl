@@ -1,8 +1,8 @@
 read_db $::env(FLOW_BUILD)/$::env(STAGE).odb
 source [file join [file dirname [info script]] libraries.tcl]
-set_corner_rc
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+set ::env(FLOW_SDC) $::env(MODE_SDC)
+source [file join [file dirname [info script]] timing.tcl]
 
 # ESTIMATES AND EXTRACTION ON ONE DATABASE
 # The same routed database is timed from placement estimates, from global routes made afresh and from its
@@ -18,8 +18,6 @@ proc report_estimate {label} {
 
 estimate_parasitics -placement
 report_estimate placement
-source [file join [file dirname [info script]] timing.tcl]
-read_sdc $::env(MODE_SDC)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 report_estimate global_route
