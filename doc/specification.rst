@@ -181,7 +181,7 @@ Macros and library cells are instantiated through wrappers.
 
 The table sums to about 31,200 cells at ``TAPS`` = 6, as planned.
 The first synthesis gave about 47,900 logic cells at ``TAPS`` = 6, mostly because each Farrow lane came to about 13,500 cells: its six Horner products are exact to the widths of the interface specification.
-A tap costs about 1,100 cells over both lanes, so ``TAPS`` = 4 is the value within 4 to 8 nearest 31,000 cells, and ``drfe_pkg`` sets it (45,101 logic cells).
+A tap costs about 1,100 cells over both lanes, so ``TAPS`` = 4 is the value within 4 to 8 nearest 31,000 cells, and ``drfe_pkg`` sets it (45,101 logic cells at commit 3ee23c4, 46,732 with the two-stage branch sums at commit 9edc3ce).
 The lanes accept ``TAPS`` from 4 to 8 at the same throughput of one pair per cycle.
 Timing at 120 MHz is established for ``TAPS`` = 4 only.
 At 7 and 8 each partial sum has four taps, as many as the one-cycle branch sums that missed the period at the slow corner.
@@ -511,7 +511,8 @@ At 1.6:1 the width is sqrt(2.956 x 1.6) = 2.175 mm and the height 2.175 / 1.6 = 
 Rounded to 2,180 x 1,360 um the core is 2.965 mm\ :sup:`2` and the utilization 53.8%.
 The 1,200 delay cells added at layout (about 0.02 mm\ :sup:`2`) are not counted.
 The cell area was an estimate.
-The first synthesis at ``TAPS`` = 4 gave 671,896 um\ :sup:`2` of cells, and the floorplan stage computes the outline from it: a core of 2,231.04 x 1,383.48 um in a die of 2,251.20 x 1,406.16 um (aspect 1.601) at 54.04% utilization.
+The first synthesis at ``TAPS`` = 4 gave 671,896 um\ :sup:`2` of cells, and the floorplan stage computed the outline from it: a core of 2,231.04 x 1,383.48 um in a die of 2,251.20 x 1,406.16 um (aspect 1.601) at 54.04% utilization.
+That outline is now fixed, and an RTL change moves the utilization instead of the die.
 
 RTL freeze
 ~~~~~~~~~~
@@ -523,20 +524,19 @@ The freeze was reopened for the two-stage branch sums of the Farrow lanes.
 Sign-off run signoff-3 (layout final-5, commit 3aa2ae6) found 171 setup endpoints failing at the slow corner with maximum RC, the worst at -0.702 ns, on paths from ``offset_tap`` to ``branch2``, the one-cycle adder tree of each branch filter.
 The fraction products (``mu`` to ``h2_low``) missed by up to -0.66 ns, as each fraction register drove its multiplies through a chain of four weak fan-out buffers.
 The change is described under Farrow lanes, and the design review lists the findings of its review.
-The synthesized figures in the table below are those of commit 3ee23c4, before the change.
-The outline below is the one that the floorplan stage computes from the synthesized netlist, and it is the goal for layout.
+The table gives the outline fixed at the freeze, the goal for layout, with the synthesized area and utilization of commit 3ee23c4 and of commit 9edc3ce, after the change.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - standard-cell area, synthesized (ABC buffers removed, tie cells added)
-     - 671,896 um\ :sup:`2`
+   * - standard-cell area, synthesized (ABC buffers removed, tie cells added), 3ee23c4 / 9edc3ce
+     - 671,896 / 704,475 um\ :sup:`2`
    * - macro area (seven SRAMs)
      - 995,986 um\ :sup:`2`
-   * - utilization at the floorplan
-     - 54.04%
+   * - utilization at the floorplan, 3ee23c4 / 9edc3ce
+     - 54.04% / 55.09%
    * - core
      - 2,231.04 x 1,383.48 um
    * - die (core plus 10.08 um and 11.34 um margins)

@@ -243,3 +243,17 @@ Run signoff-4 is ``signoff run --only lock,design,placement,routing,antenna,para
 
 The clock-pin slew and the scan_en slew were largely cured, but the worst setup path became a clock-gate enable (``u_registers.sta_time_input[1]`` to ``_160512_/GATE``, -0.834 ns), and frame-buffer ``A_DIN[31]`` still reads 2.31 ns at the slow corner.
 Since setup got worse and DRC has not run on final-6, the changes stay out of the flow until the gate-enable path is understood; ``build/flow`` holds final-5.
+
+Fourth pass: correlated estimates and the two-stage branch sums
+----------------------------------------------------------------
+
+From commit 1ed76a1 every timing-driven step times the slow corner with maximum RC and the fast corner with minimum RC, as sign-off does (`correlation <correlation.rst>`__).
+The RTL gained the two-stage branch sums (23b0db7) and the registered counter clear (cbdfecc), and the floorplan keeps the outline of the RTL freeze, now at 55.09% utilization.
+The runs, in order:
+
+* place-5a, the old RTL on the scaled estimates: placed setup +0.007 ns in func.
+* cts-5b, the same with the tree stage's new repair of every failing endpoint: -2.27 ns after the tree, on a string of 60 ``rebuffer`` cells into a lane's fraction register. The repair after the tree now strips such chains and repairs again without buffering, as placement does.
+* cts-5c, the new lanes, three times to global route. After the tree, setup was -0.365 ns on clock-gate enables of the pass counters, which cleared on the 48-bit station-time compare; they now clear on the registered pass start. At global route, clk_dsp's latest sink read 4.6 ns, behind leaf buffers moved onto the frame-buffer macros and then behind one gate's tree round a frame-buffer row. Leaf buffers whose pins spread over more than 120 um now stay, and gate groups are split at macros (32 clones).
+* final-7, the clean clone of 9edc3ce (run signoff-5): placed setup +0.014 ns in func, +0.067 ns after the tree's repair (483 cells, 7,949 um\ :sup:`2`), clk_dsp 2.813 ns mean and 0.477 ns skew on estimates. After routing, setup read -5.29 ns: a frame-buffer capture multiplexer (``sg13g2_a221oi_1``) in the channel between the frame-buffer rows drove a NOR gate above the upper row, 268 um away, over a route round the macros (0.36 to 0.53 pF, 7 to 10 ns of slew) into the time-tag slot registers. Placement estimates do not see the detour. The ECO's repair took it to -0.78 ns on its estimates and -1.31 ns extracted, with the worst paths now on ``u_frame_buffer.dsp_restart``'s fan-out into the polynomial engine.
+* Two placements of the same RTL without the macro-input buffers (f) and with a placement blockage where the frame-buffer gap meets the channel (g) gave -5.25 and -4.48 ns at global route, so neither change is the cause. On f's global routes, ``repair_design`` and a second global route took the estimate to -1.37 ns in three minutes, and the global-route stage does that from commit f592947.
+* final-8, final-7's tree-stage database through the new global-route stage: -0.975 ns at global route (66 buffers in 48 nets, overflow 38).

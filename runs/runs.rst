@@ -267,3 +267,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - not run
      -
      - `layout <layout.rst>`__
+   * - place-5a
+     - 1ed76a1 without the macro-input buffers, RTL of 23184ce
+     - placement with estimates scaled to sign-off's corners, old Farrow lanes
+     - +0.007
+     - 0
+     - -0.546 (ideal clocks)
+     -
+     -
+     - 666,870 at the floorplan (53.87%)
+     - this table
+   * - cts-5b
+     - as place-5a, with the tree-stage changes of 1ed76a1
+     - tree and repair, global route
+     - -2.270 after the tree's repair, -3.078 at global route
+     - -30.0, -209.5
+     - -0.356 at global route
+     - 0
+     -
+     -
+     - this table: the setup repair strung 60 buffers in a row into a lane's fraction register
+   * - cts-5c
+     - 1ed76a1 to c08fd37, RTL of 23b0db7
+     - tree and repair, global route, three times
+     - -0.365 after the tree's repair; at global route -7.672, then -8.950, then -5.471
+     - -2.0; -451.8, -278.0, -237.9
+     - +0.121 after the tree's repair
+     - 34, 44, 28
+     -
+     - 702,804 at the floorplan (55.04%)
+     - this table: leaf buffers moved onto macros (first), a gate's tree round a frame-buffer row (second), a frame-buffer capture mux driving 0.48 pF on global routes (third)

@@ -114,8 +114,10 @@ Worst slack in ns from the sign-off's own extraction (its slow corner takes 1.12
      - +0.130
      - +0.077
 
-The setup misses end in the Farrow lanes, where each lane's fraction fans out to every interpolator multiply and the branch sums follow (``u_lane0.g_component[0].offset_tap[21]`` to ``branch2[55]``, -0.702 ns).
-The ECO repaired only the worst endpoint, and the flow's extraction read -0.356 ns where the sign-off reads -0.702 ns.
+The worst setup paths run from ``offset_tap`` to ``branch2`` in the Farrow lanes, through the one-cycle CSD adder tree of each branch filter (``u_lane0.g_component[0].offset_tap[21]`` to ``branch2[55]``, -0.702 ns).
+The fraction products follow (``u_lane1.mu[31]`` to ``h2_low[23]``, -0.663 ns), where each fraction register drove its multiplies through four ``sg13g2_buf_1`` fan-out buffers.
+An earlier version of this record named the fraction fan-out as the cause of the worst paths; that was the flow's worst path on its nominal extraction, not the sign-off's.
+The ECO repaired only the worst endpoint, and the flow's extraction read -0.356 ns where the sign-off reads -0.702 ns (see `correlation <correlation.rst>`__).
 Against signoff-1, the worst setup slack moved from -1.043 ns to -0.702 ns, and every hold miss is gone: hold was repaired on the routed database with a 0.1 ns margin in func mode and again in a session that reads the shift constraints.
 
 The electrical misses have three causes, each found in the final-5 database:

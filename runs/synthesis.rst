@@ -16,6 +16,11 @@ We set ``TAPS`` = 4 in commit 3ee23c4, regenerated the vectors, and all twelve b
 At ``TAPS`` = 4 the ORFS synthesis of commit 3fdbb76 gives 86,723 cells, of which 41,615 are ABC buffers, so 45,101 logic cells (5,819 flip-flops, 75 clock gates, 18 ties).
 The locked planned size is 62,000 cells, and the size check allows 1.5 times that.
 
+From commit 1ed76a1 ABC maps with its area script less the buffering step (``flow/abc.script``), so the netlist no longer carries the buffers that the floorplan removed.
+With the two-stage branch sums and the registered counter clear (RTL of commit cbdfecc), the synthesis of the clean-clone run at commit 9edc3ce gives 46,801 cells, 69 of them buffers, so 46,732 logic cells, and 704,475 um\ :sup:`2` at the floorplan (55.09% of the fixed core).
+The sign-off's size figure counts every synthesized cell, and 46,801 is half of the 93,000 it allows.
+The per-unit figures below are of commit 3ee23c4 and were not taken again.
+
 Cells per unit
 --------------
 
