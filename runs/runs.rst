@@ -297,3 +297,23 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      - 702,804 at the floorplan (55.04%)
      - this table: leaf buffers moved onto macros (first), a gate's tree round a frame-buffer row (second), a frame-buffer capture mux driving 0.48 pF on global routes (third)
+   * - final-7
+     - 9edc3ce, clean clone (run signoff-5)
+     - every stage from the RTL; ECO after routing
+     - +0.014 placed, +0.067 after the tree, -5.705 at global route, -5.29 routed, -1.31 after the ECO (extracted)
+     - 0 placed, -184.5 at global route
+     - +0.057 after the tree
+     - 40
+     -
+     - 704,475 at the floorplan (55.09%)
+     - `layout <layout.rst>`__, `closure <closure.rst>`__
+   * - final-8
+     - f592947, working tree, from final-7's tree stage
+     - global route with electrical repair, detailed route
+     - -0.975 at global route, -1.04 routed (extracted)
+     - -133.5 at global route
+     - -0.443 at global route
+     - 38
+     -
+     -
+     - `layout <layout.rst>`__, `closure <closure.rst>`__

@@ -1,0 +1,141 @@
+Closure
+=======
+
+Run signoff-3 (layout final-5, commit 3aa2ae6) ended SIGNOFF FAIL: clocks failed, and slack and electrical were open.
+This record takes each class from its cause to its fix.
+The figures after the fix are the flow's own, on the scaled extraction that matches sign-off (`correlation <correlation.rst>`__), from layout final-7 (the clean-clone run signoff-5 at commit 9edc3ce) and final-8 (final-7's tree-stage database through the global-route stage of f592947, working tree), unless a row names a sign-off run.
+No layout of this record has a sign-off verdict yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 26 10 13 13
+
+   * - class
+     - cause
+     - fix
+     - commit
+     - signoff-3
+     - after
+   * - correlation
+     - the flow timed both corners on nominal RC; sign-off times slow with 1.12 times the capacitance and fast with 0.88
+     - every timing-driven step at the scaled parasitics
+     - 1ed76a1
+     - flow -0.356 ns where sign-off read -0.702 ns
+     - on final-5, flow -0.702 ns and TNS -38.9 ns, as sign-off
+   * - setup, branch sums
+     - one-cycle CSD adder tree from ``offset_tap`` to ``branch2``
+     - two registered stages, lane latency 9 pairs
+     - 23b0db7
+     - -0.702 ns, 171 endpoints
+     - no lane path among the misses of final-7 or final-8
+   * - setup, fraction products
+     - each fraction register drove both components' multiplies through four ``sg13g2_buf_1``
+     - a kept copy of each multiply's fraction per component
+     - 23b0db7
+     - -0.663 ns
+     - as above
+   * - setup at placement
+     - estimates too kind (nominal RC)
+     - scaled estimates; repair of every failing endpoint
+     - 1ed76a1
+     - -0.024 ns on nominal estimates
+     - +0.014 ns, TNS 0 (final-7)
+   * - setup repair coverage
+     - the repair after the tree and after routing took the worst endpoint only
+     - every failing endpoint with a margin; buffer chains stripped; cells and area reported
+     - 1ed76a1
+     - one endpoint repaired
+     - after the tree: 483 cells, 7,949 um\ :sup:`2`, +0.067 ns; after routing: 108 cells, 1,751 um\ :sup:`2` (final-7)
+   * - gating checks
+     - the 48-bit station-time compare drove the enables of the pass counters' clock gates
+     - counters clear on the registered pass start
+     - cbdfecc
+     - -0.834 ns in final-6 (signoff-4)
+     - no gating check among the misses after the tree (final-7)
+   * - setup after routing
+     - nets between the frame-buffer channel and the rows above detour round the macros; ``dsp_restart`` fans out through ``sg13g2_buf_1`` chains
+     - electrical repair on global routes (the restart fan-out is open)
+     - f592947
+     - (not present)
+     - final-7 -5.29 ns routed, -1.31 ns after its ECO; final-8 -1.04 ns routed, before its ECO
+   * - clock-pin slew, typical
+     - leaf buffers up to 385 um from their registers
+     - leaf buffers move among their registers unless their pins spread over 120 um; gate groups split at macros
+     - 1ed76a1, 9980e2e, c08fd37
+     - 24 pins, 540 ps
+     - no sign-off figure yet
+   * - clock trees
+     - (met in final-5)
+     - gate groups split at macros; clk_cfg trimmed from the extracted wires
+     - c08fd37, 1ed76a1
+     - clk_dsp 2.449 / 0.422 ns, clk_cfg 0.254 ns after clk_dsp
+     - final-7 routed: clk_dsp 2.527 / 0.495 ns; clk_cfg 0.287 ns after clk_dsp, two delay cells taken out, 2.518 / 0.482 ns after the clock-skew stage
+   * - slew on ``scan_en``
+     - gate clones joined ``scan_en``'s nets after its tree was built, and repair left it under case analysis
+     - ``scan_en`` freed in every electrical repair
+     - 1ed76a1
+     - 4.25 ns at 29 SCE pins
+     - no sign-off figure yet
+   * - slew at frame-buffer ``A_DIN``
+     - one driver for pins of two macros, its wire round a macro
+     - a buffer at each shared macro input (418 pins)
+     - 1ed76a1
+     - 1.205 ns at typical against 0.476 ns
+     - no sign-off figure yet
+   * - capacitance
+     - repair margins guessed sign-off's scaling
+     - repair on the scaled parasitics, and on global routes
+     - 1ed76a1, f592947
+     - 13 pins at slow
+     - no sign-off figure yet
+   * - mutants, main bench alone
+     - the four gating mutants change only when the idle gates open
+     - two bench passes compared at the ports
+     - cbdfecc
+     - 25 of 30, 16 of 20
+     - 25 of 30, 17 of 20 (out2)
+   * - size
+     - ABC's buffers counted among the synthesized cells
+     - ABC's area script without its buffering step
+     - 1ed76a1
+     - 86,716 of 93,000
+     - 46,801 (final-7)
+
+Correlation
+-----------
+
+The scaled extraction of final-5 gives sign-off's setup and hold to the picosecond in func and within 12 ps in shift.
+Placement estimates read 0.23 ns more setup loss than the extraction on that database, and fresh global routes 1.20 ns more, so both are safe to judge by.
+Details are in `correlation <correlation.rst>`__.
+
+Setup
+-----
+
+With the two-stage branch sums the lanes left the list of misses.
+final-7 placed at +0.014 ns with ideal clocks and had +0.067 ns after the tree stage's repair, on scaled estimates with scan flops, clock gates, 5% OCV and the SDC's uncertainty.
+After routing, its scaled extraction read -5.29 ns::
+
+    u_frame_buffer.capture_select[0] -> _75686_ (inv_1, 0.280 pF) -> fanout20065 (buf_1, 0.538 pF)
+      -> _75694_ (a221oi_1, 0.359 pF, 6.9 ns slew) -> _75695_ (nor2_1) -> u_timetag.slot[125]/D   -5.38 ns
+
+The multiplexer stands in the channel between the frame-buffer rows and its NOR gate above the upper row, with the macro between them: in cts-5c, taken on to routing, the pair stood at (815, 291) and (816, 559) um, 268 um apart, and routed they read -6.55 ns.
+The ECO took final-7 to -1.31 ns, where the misses start at ``u_frame_buffer.dsp_restart`` and end in the polynomial engine's ``remaining`` counter, behind ``sg13g2_buf_1`` fan-out chains.
+Repairing slew and capacitance on global routes (f592947) took a copy of that placement from -5.25 to -1.37 ns at global route, and final-8 reads -1.04 ns after routing, ahead of its clock-skew stage and ECO.
+
+Clock-gate enables
+------------------
+
+After the tree stage in cts-5c six gate enables missed by up to -0.365 ns, all on the clear of the pass counters, which came from the station-time compare (``u_registers.sta_time_input[0]`` through 20 levels to the gate's ``GATE``).
+The gate's clock arrives 0.67 ns ahead of its registers', so an enable has that much less time than a data path.
+The counters now clear one cycle later, while the data path is still in its restart, and final-7 had no gating miss after the tree.
+The gating-check slack of the closing layout is not known yet.
+
+What failed or went unchecked
+-----------------------------
+
+* The closing clean-clone run signoff-5 had not reached its verdict when this record was written.
+* final-8 is a working-tree run from final-7's tree-stage database; it has no sign-off run.
+* Moving every leaf buffer to its registers put some on macros (cts-5c, first global route), and a gate whose registers lay on both sides of a frame-buffer row left 102 sinks 1.5 to 2 ns late at global route; both are fixed in the tree stage (9980e2e, c08fd37).
+* Removing the macro-input buffers (run f) or blocking the junction of the frame-buffer gap and channel (run g) did not help the detours (-5.25 and -4.48 ns at global route), and neither is in the flow.
+* The restart fan-out is still built by ``repair_design`` from ``sg13g2_buf_1`` chains.
+* The main bench alone stays at 25 of 30 mutants.

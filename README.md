@@ -8,39 +8,51 @@ The chip carries four copies, one per band and polarization.
 ![Routed layout](runs/layout.png)
 
 The picture is run final-5, the routed block of sign-off run signoff-3, drawn by `scripts/layout_picture.py` from `build/flow/6_final.odb` (scripts of commit 3aa2ae6): the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
+[runs/placement.png](runs/placement.png) is the placement of the clean-clone layout final-7 after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the integration notes with the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**.
-The RTL is frozen at commit 3ee23c4 (die 2,251.20 x 1,406.16 um, see the specification's derivations).
-`make signoff` has run from a clean clone with an empty HOME (run signoff-2, commit 6dd5302), building every stage from the RTL to the GDS and reaching a verdict in all three modes at the slow, typical and fast corners.
-The flow then got new clock roots, clock-gate clones and ECO stages after routing, and run signoff-3 (commit 3aa2ae6, working tree, layout final-5) is the current state: SIGNOFF FAIL, with setup and the electrical limits open and the clock-pin slew at the typical corner failing.
-Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**, and release 1.0 has not been made.
+The last whole sign-off with a verdict is run signoff-3 (commit 3aa2ae6, layout final-5): SIGNOFF FAIL, with clocks failing and setup and the electrical limits open.
+Since then:
+
+- The flow times every step at sign-off's parasitic corners (maximum RC at slow, minimum at fast). On final-5 its extraction now reads sign-off's setup and hold to the picosecond in func ([runs/correlation.rst](runs/correlation.rst)).
+- The Farrow branch sums take two registered stages, which removed signoff-3's worst paths (RTL of commit 23b0db7, reviewed in the design review's rows 22 to 29), and the pass counters clear on the registered pass start (cbdfecc).
+- The floorplan keeps the outline of the RTL freeze (the locked `die_area_um2` goal); synthesis no longer counts ABC's buffers (46,801 cells against 93,000).
+- Repairs after the tree and after routing cover every failing endpoint and free `scan_en`; leaf buffers move among their registers; gate groups split at macros; clk_cfg is trimmed from the extracted wires; every shared macro input gets its own buffer at the pin.
+- The hand-off views, their read-back checks and the integration notes are hand-off grade ([runs/handoff.rst](runs/handoff.rst), of final-5).
+
+The clean-clone closing run (`make signoff SIGNOFF_FLAGS=--record` at commit 9edc3ce, layout final-7, run signoff-5) placed with +0.014 ns of setup in func and had +0.067 ns after the tree's repair, but read -5.29 ns after routing: a frame-buffer capture multiplexer drives its NOR gate over a route round the frame-buffer macros, which placement estimates do not see.
+Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) reads -1.04 ns after routing, before the clock-skew stage and the ECO.
+signoff-5 and final-8 had not finished when this was written; their figures go into [runs/closure.rst](runs/closure.rst).
+Every miss of signoff-3 stands in `signoff/pending` with its figure.
 Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst) and the mutants in [runs/mutants.rst](runs/mutants.rst).
 
 ## Targets and results
 
-Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, unless a row names another run.
+Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, unless a row names another run. Rows marked new are from the runs of the correlated flow and the two-stage lanes, which have no sign-off verdict yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-3 |
 | loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-3 |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-3 |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-3; new: 12 of 12 on the RTL of cbdfecc (1.9847, 11) |
 | bench runs passing on both netlists from four starts | all | 12 of 12 | gatesim, signoff-3 |
 | RTL lines and branches covered | at least 90% each | 99.5% and 98.4% | signoff-3 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench (25 / 16 by the main bench alone, which binds at a release) | signoff-3; function-3 at 2f615f0 |
-| logic cells after synthesis (no buffers or ties) | planned 62,000 (locked), 31,000 estimated | 45,083 at `TAPS` = 4 | signoff-3 |
-| die, utilization at the floorplan | aspect 1.58 to 1.62, 54% | 2,251.20 x 1,406.16 um (1.601), 54.04% | place-3 at 2db523d |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; by the main bench alone, which binds at a release, 25 / 17 (new, run out2 in [runs/mutants.rst](runs/mutants.rst)) | signoff-3; function-3 at 2f615f0 |
+| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 86,716 in signoff-3; new: 46,801 (46,732 logic cells) | signoff-3; synthesis of final-7 at 9edc3ce |
+| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 54.04% in place-3, new: 55.09% | place-3 at 2db523d; final-7 at 9edc3ce |
 | global route overflow | 0 | 0 | grt-5 at 3aa2ae6 |
 | setup WNS, slow corner, func / capture / shift | 0 | -0.702 / -0.702 ns (171 endpoints, TNS -38.9 ns), open / +15.293 ns | signoff-3 |
+| placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | new: +0.014 ns, TNS 0 (+0.067 ns after the tree's repair) | final-7 at 9edc3ce |
+| setup WNS after routing, flow's extraction at maximum RC, func | 0 | new: -5.29 ns in final-7 (-1.31 ns after its ECO); -1.04 ns in final-8 before its clock-skew stage and ECO | final-7 at 9edc3ce; final-8 at f592947 |
 | hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130) | signoff-3 |
-| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.450 / 2.228 ns | clock-check on final-5 |
-| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.422 / 0.462 / 0.422 ns | clock-check on final-5 |
-| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.254 / 0.234 / 0.235 ns | clock-check on final-5 |
-| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.427 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail | clock-check on final-5; signoff-3 |
+| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns | clock-check on final-5 at maximum RC (9980e2e) |
+| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns | clock-check on final-5 at maximum RC (9980e2e) |
+| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns | clock-check on final-5 at maximum RC (9980e2e) |
+| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail | clock-check on final-5 at maximum RC (9980e2e); signoff-3 |
 | slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open | signoff-3 |
 | idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner) | idle-power on final-5 |
 | static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin | signoff-3 |
@@ -53,27 +65,23 @@ Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, u
 ## What is closed and what is open
 
 Closed:
-- RTL of every unit at full size, all seven macros, scan ports in the RTL; RTL frozen with the outline.
+- RTL of every unit at full size, all seven macros, scan ports in the RTL. The freeze was reopened once, for the two-stage branch sums, with signoff-3 as the report, and once for the registered counter clear, with the tree stage's gating misses as the report.
 - Reference model and a twelve-run self-checking bench that passes on the RTL and both netlists; coverage in CI.
-- A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches five more mutants: 28 of 30 and 18 of 20 (run function-3, [runs/mutants.rst](runs/mutants.rst)).
-- The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes: floorplan, pins, scan, grid, placement with 16 stitched chains and a buffered `scan_en`, clock tree (gate clones, port buffers, split nets, root repair, balancing), func and shift hold repair, global route without overflow, detailed route, a clock-skew stage, a timing ECO and a shift-hold ECO on the routed database, finishing, extraction and the GDS.
-- `make signoff` from a clean clone (signoff-2): every stage built from the RTL, the sign-off, the views and the own checks.
-- Clock trees: insertion, skew and clk_cfg's place against clk_dsp meet their targets in every mode and at both corners (own clock check on final-5). In final-3 clk_dsp had 2.963 ns and 1.181 ns.
-- Hold in every mode and corner, LVS, DRC, routing, antenna, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks and the port budgets pass (signoff-3).
-- Own checks passing on the final layout: clock tree, scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations; each fails on its bad case in `tests/cases/`.
+- A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches five more mutants.
+- The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes, timed at sign-off's parasitic corners throughout.
+- `make signoff` from a clean clone (signoff-2) builds every stage from the RTL and reaches a verdict.
+- Hold in every mode and corner, LVS, DRC, routing, antenna, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks and the port budgets passed in signoff-3.
+- Own checks passing on final-5: clock tree (now at the corners' parasitics), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench; each fails on its bad case in `tests/cases/`.
+- Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
-Open (each miss stands in `signoff/pending` with its figure):
-- Setup at the slow corner, -0.702 ns on 171 endpoints, in the Farrow lanes, where each lane's fraction fans out to every interpolator multiply. The ECO repairs only the worst endpoint, and the flow's own extraction reads -0.356 ns where the sign-off, with 12% more capacitance at its slow corner, reads -0.702 ns.
-- Slew and capacitance: the clock-gate clones' SCE pins hang on one scan_en net that the ECO leaves alone under case analysis (4.25 ns), frame-buffer `A_DIN` pins behind small repair buffers (1.2 ns at the typical corner), and frame-buffer capture registers driving up to 329 fF.
-- Clock-pin slew at the typical corner (sign-off's 150 ps): 24 pins behind tree buffers that the tree builder placed up to 385 um from their registers.
-- An ECO experiment on final-5's routed database (final-6, targeted run signoff-4) moved those tree buffers to their registers and freed `scan_en` for the electrical repair: 2 clock pins and 31 slew pins over instead of 24 and 68, but setup fell to -0.834 ns at a clock-gate enable. It is not in the flow ([runs/layout.rst](runs/layout.rst)).
-- The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The rails join TopMetal1 straps directly.
-- The IR drop was computed with every TopMetal1 strap fed as a supply pin, since the chip's feed points are not known, so it says little about the grid. DRC did not check density.
-- The timing models carry none of the block's derates, and the abstract blocks every layer up to TopMetal1 over the whole block.
-- signoff-3 ran in the working tree on databases that the content stamps showed up to date; the clean-clone run signoff-2 is of the flow before the clock and ECO changes of 3aa2ae6.
-
-The locked planned size (`cells = 62000`) is twice the requirements' estimate of about 31,000 cells.
-The design has 45,083 logic cells at `TAPS` = 4, which is within the size check under either figure.
+Open (each miss of signoff-3 stands in `signoff/pending` with its figure):
+- Setup after routing. signoff-3's worst paths, the Farrow branch sums, are gone, but the new layouts lose time after routing on nets that detour round the frame-buffer macros (final-7: -5.29 ns on the capture multiplexer) and on `u_frame_buffer.dsp_restart`'s fan-out, buffered with `sg13g2_buf_1` chains (final-7 after its ECO: -1.31 ns into the polynomial engine). The global-route repair of f592947 takes the first away (final-8: -1.04 ns after routing); the restart fan-out is not yet fixed at its cause.
+- Electrical limits and the clock-pin slew at the typical corner: the fixes of 1ed76a1 (scan_en freed in every repair, pin buffers at shared macro inputs, leaf buffers among their registers, repair on scaled parasitics) have no sign-off figure yet.
+- Mutants at a release: the main bench alone catches 25 of 30 against 26. The four gating mutants change only when the idle gates open and show at no port, and a probe inside the design fails the design check, so only the extra gating bench catches them ([runs/mutants.rst](runs/mutants.rst)).
+- Release 1.0: `signoff run --release` has not been run, since no layout has passed.
+- The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The IR drop with every strap fed says little about the grid; `make ir-crossings` gives the drop with supply only at assumed TopMetal2 crossings ([doc/integration.rst](doc/integration.rst)). DRC did not check density.
+- Farrow lane 0 fills the channel between the frame-buffer rows ([runs/placement.png](runs/placement.png)), which crowds the channel's only way north.
+- The place stage and `flow/repair.tcl` carry the same buffer-chain removal twice, since final-7's placement was reused and its script kept byte for byte.
 
 ## Tools
 
@@ -85,7 +93,11 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 |---|---|
 | `make ci` | the test command of `.ci/run`: `make sims`, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
 | `make signoff` | the flow to the GDS where its inputs changed, `signoff run signoff/drfe.toml`, `make handoff` and the own checks with their bad cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | the abstract, a timing model per mode and corner, constraints, netlist, GDS and scan chain description in `build/handoff/` |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, database and DEF, LEF abstract, Liberty models of func, shift and capture at the slow, typical and fast corners, netlist, SPEF at maximum and minimum RC, the constraints of each mode and the scan chain description with the test protocol ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-timing-check`, `make handoff-lef-check` | each model against flat timing of the same database (writes [runs/handoff.rst](runs/handoff.rst)), and the LEF against the database and the GDS; each has a `-bad` target that must fail |
+| `make ir-crossings` | static IR drop with supply fed only at assumed TopMetal2 crossings (an analysis, not a check) |
+| `make correlation STAGE=6_final` | a routed stage timed from placement estimates, fresh global routes and its extraction ([runs/correlation.rst](runs/correlation.rst)) |
+| `make pictures` | `runs/layout.png` from the routed database and `runs/placement.png` with each unit in its own colour |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make sims` | clock controller sweep and four-state reset simulation |
 | `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make eco`, `make eco_shift`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
