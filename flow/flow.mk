@@ -99,11 +99,12 @@ $(FLOW_BUILD)/reports/timing_%.rpt: $(FLOW_BUILD)/reports/timing_%.stamp
 	@grep '^TIMING' $(FLOW_LOG)/timing_$*.log
 
 # FLOORPLAN AND SCAN CHECK
-# The check must also fail on a copy of the placed design that a test case has damaged in four places.
+# The check must also fail on a copy of the design that two test cases have damaged in five places.
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)
 	@mkdir -p $(FLOW_BUILD)/bad
-	cp $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/bad/
+	$(FLOW_ENV) BAD_BUILD=$(abspath $(FLOW_BUILD)/bad) openroad -no_init -exit tests/cases/floorplan_bad_outline.tcl \
+	  > $(FLOW_LOG)/floorplan_bad_outline.log 2>&1
 	$(FLOW_ENV) BAD_BUILD=$(abspath $(FLOW_BUILD)/bad) openroad -no_init -exit tests/cases/floorplan_bad.tcl \
 	  > $(FLOW_LOG)/floorplan_bad.log 2>&1
 	! openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_BUILD)/bad > $(FLOW_LOG)/check_floorplan_bad.log
@@ -111,6 +112,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	grep -q "adc_valid is not on the upper half of the west edge" $(FLOW_LOG)/check_floorplan_bad.log
 	grep -q "SCE is not on scan_en" $(FLOW_LOG)/check_floorplan_bad.log
 	grep -q "chain 5 " $(FLOW_LOG)/check_floorplan_bad.log
+	grep -q "die area .* outside the outline of the RTL freeze" $(FLOW_LOG)/check_floorplan_bad.log
 	@echo "The floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 
 # The placed design against the locked limits, in every mode (constraints, exceptions and ports)

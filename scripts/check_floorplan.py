@@ -5,8 +5,7 @@ import sys
 
 import odb
 
-UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.01
+DIE_AREA_UM2 = (3160000.0, 3166000.0)
 ASPECT = (1.58, 1.62)
 HALO_UM = 10.0
 FRAME_CHANNEL_UM = 80.0
@@ -70,11 +69,11 @@ def check_outline(block):
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     expect(ASPECT[0] <= aspect <= ASPECT[1], f"die aspect {aspect:.3f} outside {ASPECT[0]} to {ASPECT[1]}")
+    expect(DIE_AREA_UM2[0] <= width * height <= DIE_AREA_UM2[1],
+           f"die area {width * height:.0f} um2 outside the outline of the RTL freeze, {DIE_AREA_UM2[0]:.0f} to "
+           f"{DIE_AREA_UM2[1]:.0f} um2")
     used = sum(area_um2(block, inst) for inst in block.getInsts())
     utilization = used / ((core[2] - core[0]) * (core[3] - core[1]))
-    expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"floorplan utilization {100 * utilization:.2f}% outside {100 * UTILIZATION:.0f} +/- "
-           f"{100 * UTILIZATION_TOLERANCE:.0f}%")
     print(f"outline: die {width:.2f} x {height:.2f} um (aspect {aspect:.3f}), floorplan utilization "
           f"{100 * utilization:.2f}%")
 
