@@ -73,6 +73,21 @@ foreach clock $domains {
   }
 }
 
+# A register that launches a crossing into another domain ends no chain either: its output would reach a scan
+# output port as well as the synchronizer, and sign-off's crossing check failed chain 12 of layout final-7 on it.
+foreach clock $domains {
+  foreach inst $registers($clock) {
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    foreach load [pins_of $net input] {
+      set other [$load getInst]
+      if {[info exists domain_of($other)] && $domain_of($other) ne $clock} {
+        set launches($inst) 1
+      }
+    }
+  }
+}
+
 proc segment_from {head} {
   upvar following following
   set segment [list $head]
@@ -128,11 +143,21 @@ foreach clock $domains {
   foreach entry $segments {
     lappend order {*}[lindex $entry 1]
   }
+  # A domain that would end on a crossing's launch register starts with the segment that ends there instead.
+  for {set turns 0} {$turns < [llength $segments] && [info exists launches([lindex $order end])]} {incr turns} {
+    set last [lindex $segments end]
+    set segments [linsert [lrange $segments 0 end-1] 0 $last]
+    set order {}
+    foreach entry $segments {
+      lappend order {*}[lindex $entry 1]
+    }
+  }
   set target [expr {double($count) / $chains}]
   set start 0
   for {set part 1} {$part <= $chains} {incr part} {
     set end [expr {$part == $chains ? [llength $order] : int(round($part * $target))}]
-    while {$end < [llength $order] && [info exists previous([lindex $order $end])]} {
+    while {$end < [llength $order] && ([info exists previous([lindex $order $end])] ||
+        [info exists launches([lindex $order [expr {$end - 1}]])])} {
       incr end
     }
     set members [lrange $order $start [expr {$end - 1}]]
