@@ -4,7 +4,7 @@ Closure
 Run signoff-3 (layout final-5, commit 3aa2ae6) ended SIGNOFF FAIL: clocks failed, and slack and electrical were open.
 This record takes each class from its cause to its fix.
 The figures after the fix are the flow's own, on the scaled extraction that matches sign-off (`correlation <correlation.rst>`__), from layout final-7 (the clean-clone run signoff-5 at commit 9edc3ce) and final-8 (final-7's tree-stage database through the global-route stage of f592947, working tree), unless a row names a sign-off run.
-No layout of this record has a sign-off verdict yet.
+The clean-clone run signoff-5 on final-7 had, when this was written, reported every check but DRC, the mutants and the own checks; its figures are in the last column where it reported them.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ No layout of this record has a sign-off verdict yet.
      - two registered stages, lane latency 9 pairs
      - 23b0db7
      - -0.702 ns, 171 endpoints
-     - no lane path among the misses of final-7 or final-8
+     - no lane path among the misses of signoff-5 or of final-8
    * - setup, fraction products
      - each fraction register drove both components' multiplies through four ``sg13g2_buf_1``
      - a kept copy of each multiply's fraction per component
@@ -57,13 +57,13 @@ No layout of this record has a sign-off verdict yet.
      - electrical repair on global routes (the restart fan-out is open)
      - f592947
      - (not present)
-     - final-7 -5.29 ns routed, -1.31 ns after its ECO; final-8 -1.04 ns routed, before its ECO
+     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; final-8: -1.04 ns routed, -0.455 ns on the ECO's estimate
    * - clock-pin slew, typical
      - leaf buffers up to 385 um from their registers
      - leaf buffers move among their registers unless their pins spread over 120 um; gate groups split at macros
      - 1ed76a1, 9980e2e, c08fd37
      - 24 pins, 540 ps
-     - no sign-off figure yet
+     - signoff-5: no pin over (clocks check 27 of 27 items, the stale pending row aside)
    * - clock trees
      - (met in final-5)
      - gate groups split at macros; clk_cfg trimmed from the extracted wires
@@ -75,19 +75,19 @@ No layout of this record has a sign-off verdict yet.
      - ``scan_en`` freed in every electrical repair
      - 1ed76a1
      - 4.25 ns at 29 SCE pins
-     - no sign-off figure yet
+     - signoff-5: no SCE pin among the slew misses
    * - slew at frame-buffer ``A_DIN``
      - one driver for pins of two macros, its wire round a macro
      - a buffer at each shared macro input (418 pins)
      - 1ed76a1
      - 1.205 ns at typical against 0.476 ns
-     - no sign-off figure yet
+     - signoff-5: no ``A_DIN`` pin among the misses
    * - capacitance
      - repair margins guessed sign-off's scaling
      - repair on the scaled parasitics, and on global routes
      - 1ed76a1, f592947
      - 13 pins at slow
-     - no sign-off figure yet
+     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer
    * - mutants, main bench alone
      - the four gating mutants change only when the idle gates open
      - two bench passes compared at the ports
@@ -130,10 +130,30 @@ The gate's clock arrives 0.67 ns ahead of its registers', so an enable has that 
 The counters now clear one cycle later, while the data path is still in its restart, and final-7 had no gating miss after the tree.
 The gating-check slack of the closing layout is not known yet.
 
+Sign-off of the closing run
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 9edc3ce with an empty HOME (run signoff-5) had, when this was written, passed lock, design, size, structure, bench, coverage, placement, equiv, antenna, grid, parasitics, corners, constrained, exceptions, sdc, power, routing, ir, macros, lvs and gatesim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - signoff-5 (final-7)
+   * - slack
+     - open: setup -1.439 ns at the slow corner in func and capture, 70 endpoints, TNS -38.58 ns, ``u_frame_buffer.dsp_restart`` to ``u_poly_engine.remaining[11]``; hold met everywhere
+   * - electrical
+     - open: 22 slew and 37 capacitance pins at slow, 6 and 17 at typical, 6 capacitance at fast
+   * - clocks
+     - fail only on the pending row ``drfe:clocks``, under which nothing failed any more; the row is removed
+   * - crossings
+     - fail: chain 12 ended on ``u_frame_buffer.dsp_running``, which launches the ``adc_cleared`` crossing, so in capture mode it also reached ``scan_out[12]``; fixed in the chain stitching (4e87466) and not yet run through sign-off
+
 What failed or went unchecked
 -----------------------------
 
-* The closing clean-clone run signoff-5 had not reached its verdict when this record was written.
+* signoff-5's DRC, mutants, own checks and hand-off views had not finished when this record was written.
+* The own floorplan check of 9edc3ce bounds the utilization to 54 +/- 1%, which the fixed outline no longer keeps (55.09%); it failed CI at ead46a0, and from b17122d it holds the die to the locked outline instead. signoff-5 runs the old check.
 * final-8 is a working-tree run from final-7's tree-stage database; it has no sign-off run.
 * Moving every leaf buffer to its registers put some on macros (cts-5c, first global route), and a gate whose registers lay on both sides of a frame-buffer row left 102 sinks 1.5 to 2 ns late at global route; both are fixed in the tree stage (9980e2e, c08fd37).
 * Removing the macro-input buffers (run f) or blocking the junction of the frame-buffer gap and channel (run g) did not help the detours (-5.25 and -4.48 ns at global route), and neither is in the flow.

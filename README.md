@@ -25,9 +25,9 @@ Since then:
 - The hand-off views, their read-back checks and the integration notes are hand-off grade ([runs/handoff.rst](runs/handoff.rst), of final-5).
 
 The clean-clone closing run (`make signoff SIGNOFF_FLAGS=--record` at commit 9edc3ce, layout final-7, run signoff-5) placed with +0.014 ns of setup in func and had +0.067 ns after the tree's repair, but read -5.29 ns after routing: a frame-buffer capture multiplexer drives its NOR gate over a route round the frame-buffer macros, which placement estimates do not see.
-Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) reads -1.04 ns after routing, before the clock-skew stage and the ECO.
-signoff-5 and final-8 had not finished when this was written; their figures go into [runs/closure.rst](runs/closure.rst).
-Every miss of signoff-3 stands in `signoff/pending` with its figure.
+Its sign-off, when this was written, had passed every check it had reported but four: setup -1.439 ns after the ECO (70 endpoints, on `dsp_restart`'s fan-out), 37 capacitance and 22 slew pins at the slow corner, a scan chain ending on a crossing's launch register (crossings), and the clocks check, which failed only on a pending row under which nothing failed any more: every register clock pin now meets 150 ps at the typical corner.
+Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) reads -1.04 ns after routing and -0.455 ns on its ECO's estimate; 4e87466 keeps crossing launch registers off chain ends. Neither has been through sign-off.
+The figures are in [runs/closure.rst](runs/closure.rst), and every open miss stands in `signoff/pending` with signoff-5's figure.
 Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst) and the mutants in [runs/mutants.rst](runs/mutants.rst).
 
 ## Targets and results
@@ -45,15 +45,15 @@ Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, u
 | synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 86,716 in signoff-3; new: 46,801 (46,732 logic cells) | signoff-3; synthesis of final-7 at 9edc3ce |
 | die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 54.04% in place-3, new: 55.09% | place-3 at 2db523d; final-7 at 9edc3ce |
 | global route overflow | 0 | 0 | grt-5 at 3aa2ae6 |
-| setup WNS, slow corner, func / capture / shift | 0 | -0.702 / -0.702 ns (171 endpoints, TNS -38.9 ns), open / +15.293 ns | signoff-3 |
+| setup WNS, slow corner, func / capture / shift | 0 | -0.702 / -0.702 ns (171 endpoints, TNS -38.9 ns), open / +15.293 ns; new: -1.439 / -1.439 ns (70 endpoints, TNS -38.58 ns), open | signoff-3; signoff-5 at 9edc3ce |
 | placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | new: +0.014 ns, TNS 0 (+0.067 ns after the tree's repair) | final-7 at 9edc3ce |
 | setup WNS after routing, flow's extraction at maximum RC, func | 0 | new: -5.29 ns in final-7 (-1.31 ns after its ECO); -1.04 ns in final-8 before its clock-skew stage and ECO | final-7 at 9edc3ce; final-8 at f592947 |
 | hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130) | signoff-3 |
 | clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns | clock-check on final-5 at maximum RC (9980e2e) |
 | clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns | clock-check on final-5 at maximum RC (9980e2e) |
 | clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns | clock-check on final-5 at maximum RC (9980e2e) |
-| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail | clock-check on final-5 at maximum RC (9980e2e); signoff-3 |
-| slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open | signoff-3 |
+| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail; new: no pin over 150 ps | clock-check on final-5 at maximum RC (9980e2e); signoff-3; signoff-5 at 9edc3ce |
+| slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open; new: 22 slew and 37 capacitance at slow, 6 and 17 at typical, 6 capacitance at fast, open | signoff-3; signoff-5 at 9edc3ce |
 | idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner) | idle-power on final-5 |
 | static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin | signoff-3 |
 | DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-3 |
@@ -76,7 +76,8 @@ Closed:
 
 Open (each miss of signoff-3 stands in `signoff/pending` with its figure):
 - Setup after routing. signoff-3's worst paths, the Farrow branch sums, are gone, but the new layouts lose time after routing on nets that detour round the frame-buffer macros (final-7: -5.29 ns on the capture multiplexer) and on `u_frame_buffer.dsp_restart`'s fan-out, buffered with `sg13g2_buf_1` chains (final-7 after its ECO: -1.31 ns into the polynomial engine). The global-route repair of f592947 takes the first away (final-8: -1.04 ns after routing); the restart fan-out is not yet fixed at its cause.
-- Electrical limits and the clock-pin slew at the typical corner: the fixes of 1ed76a1 (scan_en freed in every repair, pin buffers at shared macro inputs, leaf buffers among their registers, repair on scaled parasitics) have no sign-off figure yet.
+- Electrical limits: signoff-5 has 37 capacitance pins at slow (frame-buffer `B_DOUT` up to 416 fF against 64 fF) and 22 slew pins (the capture multiplexer's route round the macros). The `scan_en` and `A_DIN` misses of signoff-3 are gone, and so is the clock-pin slew at the typical corner.
+- Crossings: signoff-5's chain 12 ended on a crossing's launch register; the stitching no longer allows it (4e87466), untested by sign-off.
 - Mutants at a release: the main bench alone catches 25 of 30 against 26. The four gating mutants change only when the idle gates open and show at no port, and a probe inside the design fails the design check, so only the extra gating bench catches them ([runs/mutants.rst](runs/mutants.rst)).
 - Release 1.0: `signoff run --release` has not been run, since no layout has passed.
 - The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The IR drop with every strap fed says little about the grid; `make ir-crossings` gives the drop with supply only at assumed TopMetal2 crossings ([doc/integration.rst](doc/integration.rst)). DRC did not check density.
