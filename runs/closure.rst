@@ -4,7 +4,7 @@ Closure
 Run signoff-3 (layout final-5, commit 3aa2ae6) ended SIGNOFF FAIL: clocks failed, and slack and electrical were open.
 This record takes each class from its cause to its fix.
 The figures after the fix are the flow's own, on the scaled extraction that matches sign-off (`correlation <correlation.rst>`__), from layout final-7 (the clean-clone run signoff-5 at commit 9edc3ce) and final-8 (final-7's tree-stage database through the global-route stage of f592947, working tree), unless a row names a sign-off run.
-The clean-clone run signoff-5 on final-7 had, when this was written, reported every check but DRC, the mutants and the own checks; its figures are in the last column where it reported them.
+The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; crossings and clocks fail; slack and electrical open), and its figures are in the last column where it measured them. Run signoff-6 is a targeted sign-off of final-8 without DRC (``--only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,crossings,lvs``).
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ The clean-clone run signoff-5 on final-7 had, when this was written, reported ev
      - electrical repair on global routes (the restart fan-out is open)
      - f592947
      - (not present)
-     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; final-8: -1.04 ns routed, -0.455 ns on the ECO's estimate
+     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path
    * - clock-pin slew, typical
      - leaf buffers up to 385 um from their registers
      - leaf buffers move among their registers unless their pins spread over 120 um; gate groups split at macros
@@ -69,7 +69,7 @@ The clean-clone run signoff-5 on final-7 had, when this was written, reported ev
      - gate groups split at macros; clk_cfg trimmed from the extracted wires
      - c08fd37, 1ed76a1
      - clk_dsp 2.449 / 0.422 ns, clk_cfg 0.254 ns after clk_dsp
-     - final-7 routed: clk_dsp 2.527 / 0.495 ns; clk_cfg 0.287 ns after clk_dsp, two delay cells taken out, 2.518 / 0.482 ns after the clock-skew stage
+     - final-7 routed: clk_dsp 2.527 / 0.495 ns; clk_cfg 0.287 ns after clk_dsp, two delay cells taken out, 2.518 / 0.482 ns after the clock-skew stage. Own clock check on final-8, all 18 lines pass: clk_dsp 2.514 / 0.413 ns (func slow, 2.612 ns in shift), clk_adc 2.343 / 0.339 ns, clk_cfg 0.082 / 0.104 / 0.203 ns after clk_dsp in func / shift / capture
    * - slew on ``scan_en``
      - gate clones joined ``scan_en``'s nets after its tree was built, and repair left it under case analysis
      - ``scan_en`` freed in every electrical repair
@@ -87,7 +87,7 @@ The clean-clone run signoff-5 on final-7 had, when this was written, reported ev
      - repair on the scaled parasitics, and on global routes
      - 1ed76a1, f592947
      - 13 pins at slow
-     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer
+     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns
    * - mutants, main bench alone
      - the four gating mutants change only when the idle gates open
      - two bench passes compared at the ports
@@ -133,7 +133,9 @@ The gating-check slack of the closing layout is not known yet.
 Sign-off of the closing run
 ---------------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 9edc3ce with an empty HOME (run signoff-5) had, when this was written, passed lock, design, size, structure, bench, coverage, placement, equiv, antenna, grid, parasitics, corners, constrained, exceptions, sdc, power, routing, ir, macros, lvs and gatesim:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 9edc3ce with an empty HOME (run signoff-5) ended SIGNOFF FAIL.
+It passed lock, design, size (46,794 cells), structure, bench, coverage, placement, equiv, antenna, grid, parasitics, corners, constrained, exceptions, sdc, power (73.1 mW), routing, ir, macros, lvs, gatesim, mutants (with the gating bench; 83.3% and 85.0% by the main bench alone), rtl, drc and goals (the die area of the RTL freeze), and recorded ``runs/signoff.csv`` (`console <signoff-5.txt>`__).
+The worst hold slack over every mode and corner is +0.027 ns.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,9 @@ Sign-off of the closing run
 What failed or went unchecked
 -----------------------------
 
-* signoff-5's DRC, mutants, own checks and hand-off views had not finished when this record was written.
+* signoff-5's own checks and hand-off views had not finished when this record was written.
+* signoff-6 (final-8) ran without DRC and in the working tree; its crossings check fails on the same chain end as signoff-5, since final-8 reuses final-7's placement, and its clocks check on the same pending row.
+* final-8's ECO estimated -0.455 ns, and sign-off reads -1.492 ns after the ECO's nets were routed again: the repair of the restart fan-out does not hold once routed.
 * The own floorplan check of 9edc3ce bounds the utilization to 54 +/- 1%, which the fixed outline no longer keeps (55.09%); it failed CI at ead46a0, and from b17122d it holds the die to the locked outline instead. signoff-5 runs the old check.
 * final-8 is a working-tree run from final-7's tree-stage database; it has no sign-off run.
 * Moving every leaf buffer to its registers put some on macros (cts-5c, first global route), and a gate whose registers lay on both sides of a frame-buffer row left 102 sinks 1.5 to 2 ns late at global route; both are fixed in the tree stage (9980e2e, c08fd37).

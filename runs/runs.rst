@@ -300,20 +300,20 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
    * - final-7
      - 9edc3ce, clean clone (run signoff-5)
      - every stage from the RTL; ECO after routing
-     - +0.014 placed, +0.067 after the tree, -5.705 at global route, -5.29 routed, -1.31 after the ECO (extracted)
-     - 0 placed, -184.5 at global route
-     - +0.057 after the tree
+     - +0.014 placed, +0.067 after the tree, -5.705 at global route, -5.29 routed, -1.31 after the ECO (extracted), -1.439 in signoff-5
+     - 0 placed, -184.5 at global route, -38.58 in signoff-5
+     - +0.027 in signoff-5
      - 40
-     -
-     - 704,475 at the floorplan (55.09%)
+     - 0
+     - 704,475 at the floorplan (55.09%), 945,092 final
      - `layout <layout.rst>`__, `closure <closure.rst>`__
    * - final-8
      - f592947, working tree, from final-7's tree stage
      - global route with electrical repair, detailed route
-     - -0.975 at global route, -1.04 routed (extracted)
-     - -133.5 at global route
-     - -0.443 at global route
+     - -0.975 at global route, -1.04 routed (extracted), -0.455 on the ECO's estimate, -1.492 in signoff-6 (targeted, without DRC)
+     - -133.5 at global route, -27.12 in signoff-6
+     - met in signoff-6
      - 38
-     -
+     - not run
      -
      - `layout <layout.rst>`__, `closure <closure.rst>`__

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Three whole runs of ``make signoff`` have reached a verdict.
+Four whole runs of ``make signoff`` have reached a verdict.
 Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases.
 
 .. list-table::
@@ -27,8 +27,14 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - working tree, stages up to date by their stamps, ``SIGNOFF_FLAGS=--record``
      - final-5 (`layout <layout.rst>`__, third pass)
      - SIGNOFF FAIL: clocks; slack and electrical open
+   * - signoff-5
+     - 9edc3ce
+     - clean clone with an empty HOME, every stage built from the RTL, ``SIGNOFF_FLAGS=--record``
+     - final-7 (`layout <layout.rst>`__, fourth pass)
+     - SIGNOFF FAIL: crossings, clocks (a pending row under which nothing failed); slack and electrical open
 
-``runs/signoff.csv`` holds the figures recorded by signoff-3, and `signoff-3.txt <signoff-3.txt>`__ its console output, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-5, and `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+signoff-5's checks and figures against their causes are in `closure <closure.rst>`__; the sign-off part took 56 minutes of DRC (3,365 s) in a run of about four hours from the clone, on a machine shared with two other layout runs.
 The first attempt at signoff-2, a clean clone of b9545c9, stopped in the ECO: its antenna round placed fill, and the stage then placed fill again over it (DPL-0033); commit 6dd5302 takes the fill out first.
 The sign-off part of each run took about 65 minutes on a shared machine, most of it in DRC (3,966 s in signoff-3).
 

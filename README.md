@@ -25,8 +25,8 @@ Since then:
 - The hand-off views, their read-back checks and the integration notes are hand-off grade ([runs/handoff.rst](runs/handoff.rst), of final-5).
 
 The clean-clone closing run (`make signoff SIGNOFF_FLAGS=--record` at commit 9edc3ce, layout final-7, run signoff-5) placed with +0.014 ns of setup in func and had +0.067 ns after the tree's repair, but read -5.29 ns after routing: a frame-buffer capture multiplexer drives its NOR gate over a route round the frame-buffer macros, which placement estimates do not see.
-Its sign-off, when this was written, had passed every check it had reported but four: setup -1.439 ns after the ECO (70 endpoints, on `dsp_restart`'s fan-out), 37 capacitance and 22 slew pins at the slow corner, a scan chain ending on a crossing's launch register (crossings), and the clocks check, which failed only on a pending row under which nothing failed any more: every register clock pin now meets 150 ps at the typical corner.
-Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) reads -1.04 ns after routing and -0.455 ns on its ECO's estimate; 4e87466 keeps crossing launch registers off chain ends. Neither has been through sign-off.
+signoff-5 ended SIGNOFF FAIL with 25 checks passing, DRC, LVS, hold and the die goal among them: setup -1.439 ns after the ECO (70 endpoints, on `dsp_restart`'s fan-out) and 37 capacitance and 22 slew pins at the slow corner stay open, a scan chain ending on a crossing's launch register fails crossings, and the clocks check failed only on a pending row under which nothing failed any more: every register clock pin now meets 150 ps at the typical corner.
+Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) took the capture multiplexer and the macro pins off the lists (targeted run signoff-6 without DRC: 20 capacitance and 17 slew pins at slow), but setup stays at -1.492 ns on the same restart fan-out. Commit 4e87466 keeps crossing launch registers off chain ends and has not been through sign-off.
 The figures are in [runs/closure.rst](runs/closure.rst), and every open miss stands in `signoff/pending` with signoff-5's figure.
 Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst) and the mutants in [runs/mutants.rst](runs/mutants.rst).
 
@@ -48,15 +48,15 @@ Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, u
 | setup WNS, slow corner, func / capture / shift | 0 | -0.702 / -0.702 ns (171 endpoints, TNS -38.9 ns), open / +15.293 ns; new: -1.439 / -1.439 ns (70 endpoints, TNS -38.58 ns), open | signoff-3; signoff-5 at 9edc3ce |
 | placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | new: +0.014 ns, TNS 0 (+0.067 ns after the tree's repair) | final-7 at 9edc3ce |
 | setup WNS after routing, flow's extraction at maximum RC, func | 0 | new: -5.29 ns in final-7 (-1.31 ns after its ECO); -1.04 ns in final-8 before its clock-skew stage and ECO | final-7 at 9edc3ce; final-8 at f592947 |
-| hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130) | signoff-3 |
+| hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130); new: +0.027 ns worst over every mode and corner | signoff-3; signoff-5 at 9edc3ce |
 | clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns | clock-check on final-5 at maximum RC (9980e2e) |
 | clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns | clock-check on final-5 at maximum RC (9980e2e) |
 | clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns | clock-check on final-5 at maximum RC (9980e2e) |
 | clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail; new: no pin over 150 ps | clock-check on final-5 at maximum RC (9980e2e); signoff-3; signoff-5 at 9edc3ce |
 | slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open; new: 22 slew and 37 capacitance at slow, 6 and 17 at typical, 6 capacitance at fast, open | signoff-3; signoff-5 at 9edc3ce |
 | idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner) | idle-power on final-5 |
-| static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin | signoff-3 |
-| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-3 |
+| static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin; pass in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
+| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12), the same in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
 | antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-3 |
 | scan shift through 16 chains on the final netlist | pass | pass (5,799 registers, 125 to 417 a chain) | scan-shift on final-5 |
 | TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-5 |
