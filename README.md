@@ -7,7 +7,7 @@ The chip carries four copies, one per band and polarization.
 
 ![Routed layout](runs/layout.png)
 
-The picture is run final-5, the routed block of sign-off run signoff-3, drawn by `scripts/layout_picture.py` from `build/flow/6_final.odb` (scripts of commit 3aa2ae6): the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
+The picture is layout final-7, the routed block of the clean-clone run signoff-5 (commit 9edc3ce), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey). The block is not signed off.
 [runs/placement.png](runs/placement.png) is the placement of the clean-clone layout final-7 after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the integration notes with the hand-off views in [doc/integration.rst](doc/integration.rst).
