@@ -151,10 +151,30 @@ The worst hold slack over every mode and corner is +0.027 ns.
    * - crossings
      - fail: chain 12 ended on ``u_frame_buffer.dsp_running``, which launches the ``adc_cleared`` crossing, so in capture mode it also reached ``scan_out[12]``; fixed in the chain stitching (4e87466) and not yet run through sign-off
 
+Own checks of signoff-5 (final-7), each with its bad case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree (``make clock-check``, maximum RC at slow)
+     - pass, 18 of 18 lines: clk_dsp 2.519 / 0.526 ns (func slow; 2.625 ns in shift), clk_adc 2.350 / 0.438 ns, clk_cfg 0.108 / 0.101 / 0.206 ns after clk_dsp in func / shift / capture; the bad case fails 18 of 24 lines
+   * - scan shift
+     - pass: 6,436 registers in 16 chains of 125 to 424, Verilator from three starts and Icarus four-state; the bad case fails
+   * - idle power
+     - pass: 0.0681 (5.80 mW idle against 85.3 mW workload in standard cells, typical corner); the bad case reads 0.2620 and fails
+   * - TopMetal2 spacing
+     - pass, no TopMetal2 shape; the bad case fails
+   * - floorplan and scan (the check of 9edc3ce)
+     - fail: utilization 55.09% outside 54 +/- 1%, a bound that the fixed outline no longer keeps; from b17122d the check holds the die to the locked outline and passes on final-7's placement
+   * - clock controller, four-state reset, gating bench
+     - pass; each bad case fails (15 of 15 for the gating bench)
+
 What failed or went unchecked
 -----------------------------
 
-* signoff-5's own checks and hand-off views had not finished when this record was written.
+* signoff-5's hand-off views, their read-back checks and the IR analysis at TopMetal2 crossings had not finished when this record was written.
 * signoff-6 (final-8) ran without DRC and in the working tree; its crossings check fails on the same chain end as signoff-5, since final-8 reuses final-7's placement, and its clocks check on the same pending row.
 * final-8's ECO estimated -0.455 ns, and sign-off reads -1.492 ns after the ECO's nets were routed again: the repair of the restart fan-out does not hold once routed.
 * The own floorplan check of 9edc3ce bounds the utilization to 54 +/- 1%, which the fixed outline no longer keeps (55.09%); it failed CI at ead46a0, and from b17122d it holds the die to the locked outline instead. signoff-5 runs the old check.

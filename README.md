@@ -49,16 +49,16 @@ Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, u
 | placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | new: +0.014 ns, TNS 0 (+0.067 ns after the tree's repair) | final-7 at 9edc3ce |
 | setup WNS after routing, flow's extraction at maximum RC, func | 0 | new: -5.29 ns in final-7 (-1.31 ns after its ECO); -1.04 ns in final-8 before its clock-skew stage and ECO | final-7 at 9edc3ce; final-8 at f592947 |
 | hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130); new: +0.027 ns worst over every mode and corner | signoff-3; signoff-5 at 9edc3ce |
-| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns | clock-check on final-5 at maximum RC (9980e2e) |
-| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns | clock-check on final-5 at maximum RC (9980e2e) |
-| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns | clock-check on final-5 at maximum RC (9980e2e) |
+| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns; new: 2.625 / 2.450 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
+| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns; new: 0.526 / 0.438 / 0.380 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
+| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns; new: 0.108 / 0.101 / 0.206 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
 | clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail; new: no pin over 150 ps | clock-check on final-5 at maximum RC (9980e2e); signoff-3; signoff-5 at 9edc3ce |
 | slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open; new: 22 slew and 37 capacitance at slow, 6 and 17 at typical, 6 capacitance at fast, open | signoff-3; signoff-5 at 9edc3ce |
-| idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner) | idle-power on final-5 |
+| idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner); new: 6.8% (5.80 mW against 85.3 mW) | idle-power on final-5; on final-7 in signoff-5 |
 | static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin; pass in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
 | DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12), the same in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
 | antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-3 |
-| scan shift through 16 chains on the final netlist | pass | pass (5,799 registers, 125 to 417 a chain) | scan-shift on final-5 |
+| scan shift through 16 chains on the final netlist | pass | pass (5,799 registers, 125 to 417 a chain); new: pass (6,436 registers, 125 to 424) | scan-shift on final-5; on final-7 in signoff-5 |
 | TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-5 |
 | crossings, structure | listed, clean | pass | signoff-3 |
 
