@@ -174,7 +174,7 @@ Own checks of signoff-5 (final-7), each with its bad case:
 What failed or went unchecked
 -----------------------------
 
-* signoff-5's hand-off views, their read-back checks and the IR analysis at TopMetal2 crossings had not finished when this record was written.
+* ``make signoff`` of signoff-5 ended with status 2, from the sign-off verdict and the old floorplan check; the hand-off views of final-7 passed their read-back checks (``runs/handoff.rst``: every model arc within 20 ps of flat timing; the LEF against the database and GDS), each bad case failing, and the static drop with supply only at assumed TopMetal2 crossings (10 um straps every 200 um) is 0.113% on VDD and 0.130% on VSS (``make ir-crossings``, 87.3 mW).
 * signoff-6 (final-8) ran without DRC and in the working tree; its crossings check fails on the same chain end as signoff-5, since final-8 reuses final-7's placement, and its clocks check on the same pending row.
 * final-8's ECO estimated -0.455 ns, and sign-off reads -1.492 ns after the ECO's nets were routed again: the repair of the restart fan-out does not hold once routed.
 * The own floorplan check of 9edc3ce bounds the utilization to 54 +/- 1%, which the fixed outline no longer keeps (55.09%); it failed CI at ead46a0, and from b17122d it holds the die to the locked outline instead. signoff-5 runs the old check.

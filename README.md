@@ -22,7 +22,7 @@ Since then:
 - The Farrow branch sums take two registered stages, which removed signoff-3's worst paths (RTL of commit 23b0db7, reviewed in the design review's rows 22 to 29), and the pass counters clear on the registered pass start (cbdfecc).
 - The floorplan keeps the outline of the RTL freeze (the locked `die_area_um2` goal); synthesis no longer counts ABC's buffers (46,801 cells against 93,000).
 - Repairs after the tree and after routing cover every failing endpoint and free `scan_en`; leaf buffers move among their registers; gate groups split at macros; clk_cfg is trimmed from the extracted wires; every shared macro input gets its own buffer at the pin.
-- The hand-off views, their read-back checks and the integration notes are hand-off grade ([runs/handoff.rst](runs/handoff.rst), of final-5).
+- The hand-off views, their read-back checks and the integration notes are hand-off grade; in signoff-5 the views of final-7 passed both read-back checks ([runs/handoff.rst](runs/handoff.rst)), and the static drop with supply only at assumed TopMetal2 crossings is 0.130% at worst. The figures in [doc/integration.rst](doc/integration.rst) are still those of final-5.
 
 The clean-clone closing run (`make signoff SIGNOFF_FLAGS=--record` at commit 9edc3ce, layout final-7, run signoff-5) placed with +0.014 ns of setup in func and had +0.067 ns after the tree's repair, but read -5.29 ns after routing: a frame-buffer capture multiplexer drives its NOR gate over a route round the frame-buffer macros, which placement estimates do not see.
 signoff-5 ended SIGNOFF FAIL with 25 checks passing, DRC, LVS, hold and the die goal among them: setup -1.439 ns after the ECO (70 endpoints, on `dsp_restart`'s fan-out) and 37 capacitance and 22 slew pins at the slow corner stay open, a scan chain ending on a crossing's launch register fails crossings, and the clocks check failed only on a pending row under which nothing failed any more: every register clock pin now meets 150 ps at the typical corner.
