@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -26,7 +27,8 @@ foreach corner {slow fast} {
 # placement, since the clock gate clones hang on its nets. Then setup at the slow corner on every failing
 # endpoint, with a small margin, and hold at both corners with a margin of 0.05 ns. Slew and capacitance are
 # checked again behind the hold buffers (run signoff-3: frame-buffer A_DIN pins at 1.2 ns of slew in the
-# typical corner), and hold once more behind that.
+# typical corner), drivers that stay over their capacitance limit on the extracted wires get a stronger cell
+# (repair.tcl), and hold is repaired once more behind that.
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Clock ECO: $line"
 }
@@ -41,6 +43,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_las
 repair_timing -hold -hold_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+upsize_overloaded_drivers
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 puts [format "Repair after routing: %d cells and %.0f um2 added" [expr {[llength [$block getInsts]] - $cells_before}] \

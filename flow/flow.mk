@@ -83,7 +83,7 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.stamp
 	$(call flow_openroad,stitch,flow/stitch.tcl)
 
 $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/3_scan.odb flow/place.tcl flow/timing.tcl flow/libraries.tcl \
+	@$(FLOW_STAMP) $@ $(FLOW_BUILD)/3_scan.odb flow/place.tcl flow/timing.tcl flow/libraries.tcl flow/repair.tcl \
 	  constraints/func.sdc
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
@@ -123,7 +123,7 @@ flow-ci: check-floorplan flow-early
 
 # CLOCK TREE, ROUTING AND FINISHING
 # These stages run on more threads than the earlier ones, and their stamps carry their own thread count.
-FLOW_LATE_THREADS := 8
+FLOW_LATE_THREADS := 12
 FLOW_LATE_STAMP = $(PYTHON) scripts/flow_stamp.py --setting threads=$(FLOW_LATE_THREADS)
 # FLOW_LATE_CPUS picks the cores (a list for taskset) where another run holds the first ones.
 FLOW_LATE_CPUS ?= 0-$(shell expr $(FLOW_LATE_THREADS) - 1)
@@ -202,7 +202,7 @@ $(FLOW_BUILD)/5_clock.spef: $(FLOW_BUILD)/5_clock_spef.stamp
 
 $(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef FORCE
 	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef flow/eco.tcl flow/routing.tcl \
-	  flow/eco_route.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
+	  flow/eco_route.tcl flow/repair.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
 	$(call flow_openroad,eco,flow/eco.tcl,$(FLOW_LATE))

@@ -18,11 +18,13 @@ global_route -congestion_iterations 20 -allow_congestion -verbose
 # estimates do not see: in run final-7 a capture multiplexer's a221oi_1 drove 0.36 to 0.53 pF at 7 to 10 ns of
 # slew into the time-tag slot registers, and setup read -5.3 ns after routing. Slew, capacitance and fanout are
 # repaired on the global routes, with scan_en freed as in the stages before, and the design is routed again.
-# An incremental global route stopped on GRT-0183, so the second route is a whole one.
+# An incremental global route stopped on GRT-0183, so the second route is a whole one. With a margin of 10% here,
+# routed loads still came out up to 360 fF against 300 fF (run signoff-6, sample-window registers), a third above
+# what the repair can have seen, so the margin is 30%.
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
