@@ -5,6 +5,7 @@ Run signoff-3 (layout final-5, commit 3aa2ae6) ended SIGNOFF FAIL: clocks failed
 This record takes each class from its cause to its fix.
 The figures after the fix are the flow's own, on the scaled extraction that matches sign-off (`correlation <correlation.rst>`__), from layout final-7 (the clean-clone run signoff-5 at commit 9edc3ce) and final-8 (final-7's tree-stage database through the global-route stage of f592947, working tree), unless a row names a sign-off run.
 The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; crossings and clocks fail; slack and electrical open), and its figures are in the last column where it measured them. Run signoff-6 is a targeted sign-off of final-8 without DRC (``--only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,crossings,lvs``).
+The third attempt, commit c4ef7d5, went through a whole clean-clone run: layout final-10, run signoff-7. Its figures are in the last column where they differ, and in the section on it below.
 
 .. list-table::
    :header-rows: 1
@@ -54,16 +55,16 @@ The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; cro
      - no gating check among the misses after the tree (final-7)
    * - setup after routing
      - nets between the frame-buffer channel and the rows above detour round the macros; ``dsp_restart`` fans out through ``sg13g2_buf_1`` chains
-     - electrical repair on global routes (the restart fan-out is open)
-     - f592947
+     - electrical repair on global routes; repair builds from ``sg13g2_buf_2`` up, with margins of 20% at placement and 30% at global route; overloaded drivers get a stronger cell after routing
+     - f592947, c4ef7d5
      - (not present)
-     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path
+     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path; signoff-7 (final-10): -0.637 ns on 8 endpoints (TNS -1.758 ns), inside Farrow lane 0, no restart path among them
    * - clock-pin slew, typical
      - leaf buffers up to 385 um from their registers
      - leaf buffers move among their registers unless their pins spread over 120 um; gate groups split at macros
      - 1ed76a1, 9980e2e, c08fd37
      - 24 pins, 540 ps
-     - signoff-5: no pin over (clocks check 27 of 27 items, the stale pending row aside)
+     - signoff-5: no pin over (clocks check 27 of 27 items, the stale pending row aside); signoff-7: 4 pins at 170 ps, read-stage registers in the frame-buffer channel on a leaf buffer 270 um away across the macro
    * - clock trees
      - (met in final-5)
      - gate groups split at macros; clk_cfg trimmed from the extracted wires
@@ -84,10 +85,10 @@ The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; cro
      - signoff-5: no ``A_DIN`` pin among the misses
    * - capacitance
      - repair margins guessed sign-off's scaling
-     - repair on the scaled parasitics, and on global routes
-     - 1ed76a1, f592947
+     - repair on the scaled parasitics, and on global routes; a buffer at every macro output; overloaded drivers upsized after routing
+     - 1ed76a1, f592947, c4ef7d5
      - 13 pins at slow
-     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns
+     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum
    * - mutants, main bench alone
      - the four gating mutants change only when the idle gates open
      - two bench passes compared at the ports
@@ -170,6 +171,55 @@ Own checks of signoff-5 (final-7), each with its bad case:
      - fail: utilization 55.09% outside 54 +/- 1%, a bound that the fixed outline no longer keeps; from b17122d the check holds the die to the locked outline and passes on final-7's placement
    * - clock controller, four-state reset, gating bench
      - pass; each bad case fails (15 of 15 for the gating bench)
+
+Third attempt: c4ef7d5 (final-10, run signoff-7)
+--------------------------------------------------
+
+signoff-6 showed the setup and capacitance misses that were left running through ``sg13g2_buf_1`` cells that ``repair_design`` had built (``fanout23811``, 434 fF at 2.7 ns of slew on the worst path, and five in a row on the reset tree's recovery paths), and registers and macro outputs whose routed loads were a fifth to a third above what the repairs had seen.
+Commit c4ef7d5 bars ``sg13g2_buf_1`` from every repair, keeps margins of 20% at placement and 30% at global route, puts a ``sg13g2_buf_4`` at each of the 258 macro outputs that drive a net (beside the 418 shared macro inputs), and gives each driver that stays over its capacitance limit on the extracted wires the next drive strength of its cell in the ECO (tried first on final-8's ECO database: 17 of the 18 drivers cleared, the 18th a macro pin).
+The working copy final-9 took these scripts through global route with eight late threads; the clean clone (final-10) gave the same figures to that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of final-10
+     - setup WNS / TNS, func slow (ns)
+     - hold WNS, func (ns)
+   * - placed (ideal clocks)
+     - -0.020 / -0.02 (one endpoint)
+     -
+   * - after the tree's repair (490 cells, 8,179 um\ :sup:`2`)
+     - +0.088 / 0
+     - +0.036 (fast)
+   * - global route (estimate)
+     - -0.965 / -115.7
+     - -0.352 (fast)
+   * - routed, extracted at maximum RC
+     - -1.298 / -11.00
+     - -0.364 (fast)
+   * - after the clock-skew stage, extracted
+     - -1.366 / -11.77
+     - -0.324 (fast)
+   * - ECO's estimate (154 cells, 2,613 um\ :sup:`2`, 7 drivers upsized)
+     - -0.361 / -0.42
+     - +0.050 (fast)
+   * - after the ECO, extracted
+     - -0.641 / -1.78
+     - -0.064 (fast, read by a session of its own on the ECO's extraction; sign-off reads hold met after the shift ECO)
+   * - signoff-7, slow corner, func and capture
+     - -0.637 / -1.758 (8 endpoints)
+     - met in every mode and corner
+
+The restart fan-out is now a tree of ``sg13g2_buf_2`` and left the list of misses; the reset tree's recovery paths have 1.39 ns of slack after routing.
+The eight misses are in Farrow lane 0, whose cells placement spreads into the channel between the frame-buffer rows (``runs/placement.png``, orange)::
+
+    u_lane0.g_component[0].offset_tap[22] (sdfrbpq_2 after the ECO, 346 fF, 1.1 ns slew) -> two buf_2 -> ... 20 levels
+      -> _43921_ (xnor2_1, 113 fF, 1.46 ns slew) -> u_lane0.g_component[0].g_branch[2].partial[29]/D   -0.637 ns
+
+The ECO upsized ``offset_tap[22]``, but its rerouted net came out longer than the estimate.
+The electrical misses are new, and all but one sit behind three hold buffers (``hold23107``, ``hold23112``, ``hold23153``) that the ECO's last hold repair put on the frame buffers' shared write data after its electrical repair and upsizing: each drives pin buffers of several macros (503 fF against 300 fF, 3.2 ns of slew at ``pin_buffer_137/A``).
+The clock-pin slew at the typical corner is back on 4 pins (170 ps): the frame buffers' read-stage registers lie in the channel between the rows and share a leaf buffer with registers above the upper row, 270 um away across the macro, and a leaf whose pins spread over 120 um is not moved.
+The next fixes at their causes: keep lane 0 out of the frame-buffer channel, split leaf clusters at macro rows as the gate groups are, and run the electrical repair and the upsizing once more after the last hold repair.
 
 What failed or went unchecked
 -----------------------------

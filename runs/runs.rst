@@ -317,3 +317,13 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - not run
      -
      - `layout <layout.rst>`__, `closure <closure.rst>`__
+   * - final-9
+     - c4ef7d5's scripts with eight late threads, working copy from final-7's synthesis and floorplan
+     - placement, tree and repair, global route
+     - -0.020 placed, +0.088 after the tree's repair, -0.965 at global route
+     - -0.02 placed (one endpoint), 0 after the tree, -115.7 at global route
+     - +0.036 after the tree (fast)
+     - 0
+     -
+     -
+     - `closure <closure.rst>`__: no ``sg13g2_buf_1`` left; the restart fan-out is a chain of five ``sg13g2_buf_2`` (+0.35 ns at global route)

@@ -7,27 +7,19 @@ The chip carries four copies, one per band and polarization.
 
 ![Routed layout](runs/layout.png)
 
-The picture is layout final-7, the routed block of the clean-clone run signoff-5 (commit 9edc3ce), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey). The block is not signed off.
-[runs/placement.png](runs/placement.png) is the placement of the clean-clone layout final-7 after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
+The picture is layout final-10, the routed block of the clean-clone run signoff-7 (commit c4ef7d5), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey). The block is not signed off.
+[runs/placement.png](runs/placement.png) is the placement of the clean-clone layout final-10 after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the integration notes with the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
-The last whole sign-off with a verdict is run signoff-3 (commit 3aa2ae6, layout final-5): SIGNOFF FAIL, with clocks failing and setup and the electrical limits open.
-Since then:
-
-- The flow times every step at sign-off's parasitic corners (maximum RC at slow, minimum at fast). On final-5 its extraction now reads sign-off's setup and hold to the picosecond in func ([runs/correlation.rst](runs/correlation.rst)).
-- The Farrow branch sums take two registered stages, which removed signoff-3's worst paths (RTL of commit 23b0db7, reviewed in the design review's rows 22 to 29), and the pass counters clear on the registered pass start (cbdfecc).
-- The floorplan keeps the outline of the RTL freeze (the locked `die_area_um2` goal); synthesis no longer counts ABC's buffers (46,801 cells against 93,000).
-- Repairs after the tree and after routing cover every failing endpoint and free `scan_en`; leaf buffers move among their registers; gate groups split at macros; clk_cfg is trimmed from the extracted wires; every shared macro input gets its own buffer at the pin.
-- The hand-off views, their read-back checks and the integration notes are hand-off grade; in signoff-5 the views of final-7 passed both read-back checks ([runs/handoff.rst](runs/handoff.rst)), and the static drop with supply only at assumed TopMetal2 crossings is 0.130% at worst. The figures in [doc/integration.rst](doc/integration.rst) are still those of final-5.
-
-The clean-clone closing run (`make signoff SIGNOFF_FLAGS=--record` at commit 9edc3ce, layout final-7, run signoff-5) placed with +0.014 ns of setup in func and had +0.067 ns after the tree's repair, but read -5.29 ns after routing: a frame-buffer capture multiplexer drives its NOR gate over a route round the frame-buffer macros, which placement estimates do not see.
-signoff-5 ended SIGNOFF FAIL with 25 checks passing, DRC, LVS, hold and the die goal among them: setup -1.439 ns after the ECO (70 endpoints, on `dsp_restart`'s fan-out) and 37 capacitance and 22 slew pins at the slow corner stay open, a scan chain ending on a crossing's launch register fails crossings, and the clocks check failed only on a pending row under which nothing failed any more: every register clock pin now meets 150 ps at the typical corner.
-Commit f592947 repairs slew and capacitance on the global routes, and layout final-8 (final-7's tree-stage database through the new global-route stage, working tree) took the capture multiplexer and the macro pins off the lists (targeted run signoff-6 without DRC: 20 capacitance and 17 slew pins at slow), but setup stays at -1.492 ns on the same restart fan-out. Commit 4e87466 keeps crossing launch registers off chain ends and has not been through sign-off.
-The figures are in [runs/closure.rst](runs/closure.rst), and every open miss stands in `signoff/pending` with signoff-5's figure.
+The block is **not signed off**.
+The closing run signoff-7 (a clean clone of commit c4ef7d5 with an empty HOME: `make signoff`, then `signoff run signoff/drfe.toml --record`; layout final-10) ended SIGNOFF FAIL with 26 checks passing, DRC, LVS, hold, crossings and the die goal among them.
+Open: setup -0.637 ns at the slow corner in func and capture (8 endpoints, TNS -1.758 ns, inside Farrow lane 0), 4 capacitance and 23 slew pins at the slow corner behind three hold buffers of the ECO, and 4 register clock pins at 170 ps against 150 ps at the typical corner (the clocks check, which fails).
+signoff-5 (final-7) read -1.439 ns on 70 endpoints, with 37 capacitance and 22 slew pins at slow; the restart fan-out, the frame-buffer output loads and the capture multiplexer's route are gone from the lists.
+Every open miss stands in `signoff/pending` with signoff-7's figure and its cause, and [runs/closure.rst](runs/closure.rst) takes each class from its cause to its fix.
+Release 1.0 goes out from final-10, the best routed database so far; the README records the verdict of its `--release` run.
 Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst) and the mutants in [runs/mutants.rst](runs/mutants.rst).
 
 ## Targets and results
