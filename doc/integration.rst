@@ -6,7 +6,7 @@ The RTL is frozen, and the die is 2,251.20 x 1,406.16 um (3.166 mm\ :sup:`2`).
 The chip carries four copies, one per band and polarization.
 Ports, registers and behavior are specified in the `interface specification <interface.rst>`__, and the design and its budgets in the `specification <specification.rst>`__.
 
-Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-5 by the command given with it.
+Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-10 (the clean-clone run signoff-7 at commit c4ef7d5) by the command given with it.
 The views are rebuilt from whichever database is current by ``make handoff``.
 
 Hand-off views
@@ -221,21 +221,21 @@ The means come from ``make handoff`` (``INSERTION`` lines of the func sessions),
      - latest (ns)
    * - ``clk_dsp``
      - slow / typ / fast
-     - 2.440 / 1.575 / 1.073
-     - 2.248 / 1.446 / 0.981
-     - 2.718 / 1.812 / 1.277
+     - 2.515 / 1.624 / 1.106
+     - 2.309 / 1.490 / 1.007
+     - 2.739 / 1.775 / 1.218
    * - ``clk_adc``
      - slow / typ / fast
-     - 2.212 / 1.430 / 0.978
-     - 2.060 / 1.324 / 0.906
-     - 2.443 / 1.561 / 1.097
+     - 2.165 / 1.394 / 0.948
+     - 1.990 / 1.275 / 0.868
+     - 2.427 / 1.613 / 1.135
    * - ``clk_cfg``
      - slow / typ / fast
-     - 2.619 / 1.656 / 1.119
-     - 2.567 / 1.616 / 1.093
-     - 2.646 / 1.676 / 1.130
+     - 2.560 / 1.622 / 1.100
+     - 2.516 / 1.588 / 1.077
+     - 2.592 / 1.645 / 1.114
 
-In shift mode scan_clk reaches the registers 2.404 ns (slow), 1.549 ns (typ) and 1.061 ns (fast) after its port, on average.
+In shift mode scan_clk reaches the registers 2.505 ns (slow), 1.616 ns (typ) and 1.107 ns (fast) after its port, on average.
 The timing models carry the earliest and latest figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every setup, hold and clock-to-output arc is counted from the clock port, so the chip's tree need only balance the ports.
 
 Port budgets
@@ -243,7 +243,7 @@ Port budgets
 
 Each input is driven as by ``sg13g2_buf_4`` and each output drives 20 fF in the block's constraints.
 The external delays count from the clock's mean arrival at the block's registers.
-At the slow corner an input of the digitizer may therefore arrive 3.75 ns after clk_adc reaches the registers, which is 2.212 + 3.75 = 5.96 ns after the clk_adc edge at the port.
+At the slow corner an input of the digitizer may therefore arrive 3.75 ns after clk_adc reaches the registers, which is 2.165 + 3.75 = 5.92 ns after the clk_adc edge at the port.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ At the slow corner an input of the digitizer may therefore arrive 3.75 ns after 
 
 ``scan_out`` is not observed in func mode, and the fast-clock registers at the ends of the chains are not observed in capture.
 The models give the late clock-to-output arrival only.
-The early arrival is up to 0.35 ns earlier under the block's derate (``runs/handoff.rst``), which the chip's hold margin on ``out_*`` and the AXI4-Lite outputs must cover.
+The early arrival is up to 0.27 ns earlier under the block's derate (``runs/handoff.rst``), which the chip's hold margin on ``out_*`` and the AXI4-Lite outputs must cover.
 
 Resets
 ------
@@ -400,19 +400,19 @@ Power is the bench's workload at the typical corner, from the activity of the id
      - VSS drop
      - source
    * - TopMetal2 crossings every 200 um
-     - 80.8 mW (bench workload)
-     - 1.57 mV (0.131%)
-     - 2.77 mV (0.230%)
-     - ``make ir-crossings`` on final-5
+     - 88.1 mW (bench workload)
+     - 1.43 mV (0.119%)
+     - 1.44 mV (0.120%)
+     - ``make ir-crossings`` on final-10
    * - every TopMetal1 strap along its length
-     - 67.9 mW (sign-off workload)
-     - 1.24 mV (0.10%)
-     - 2.22 mV (0.19%)
-     - run signoff-3 on final-5
+     - sign-off workload (73.8 mW in its power check)
+     - 1.06 mV (0.088%)
+     - 1.17 mV (0.098%)
+     - run signoff-7 on final-10
 
 Scaled to the same power, the crossings add about 0.1 mV to the drop with every strap fed, so the drop inside the block stays within its 3% either way.
 The chip grid's drop up to the crossings adds to it, so the chip's share must leave room for the block's 3%.
-Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 7.2% (idle-power check on final-5).
+Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 6.8% (5.88 mW against 86.1 mW; idle-power check on final-10 in signoff-7).
 
 Four copies
 -----------
@@ -436,7 +436,7 @@ The block's sign-off and the views leave these to the chip:
 
 These figures rest on estimates:
 
-* The IR drop, on the bench's workload (80.8 mW), the assumed crossings and ideal feed points.
-* The sign-off's IR figure of 0.19%, on every strap fed along its whole length.
+* The IR drop, on the bench's workload (88.1 mW), the assumed crossings and ideal feed points.
+* The sign-off's IR figure of 0.098%, on every strap fed along its whole length.
 * The idle-power ratio, on the bench's workload as full load.
 * The parasitic corners, on the nominal extraction scaled by 1.12 and 0.88 in capacitance only.

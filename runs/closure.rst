@@ -221,6 +221,34 @@ The electrical misses are new, and all but one sit behind three hold buffers (``
 The clock-pin slew at the typical corner is back on 4 pins (170 ps): the frame buffers' read-stage registers lie in the channel between the rows and share a leaf buffer with registers above the upper row, 270 um away across the macro, and a leaf whose pins spread over 120 um is not moved.
 The next fixes at their causes: keep lane 0 out of the frame-buffer channel, split leaf clusters at macro rows as the gate groups are, and run the electrical repair and the upsizing once more after the last hold repair.
 
+Sign-off of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff "SIGNOFF_FLAGS=--record --release" THREADS=12`` on a clean clone of c4ef7d5 with an empty HOME built every stage, the hand-off views and the own checks, but its sign-off step stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``.
+``signoff run signoff/drfe.toml -j 10 --record`` then ran in the same clone (run signoff-7, `console <signoff-7.txt>`__) and ended SIGNOFF FAIL: 26 checks pass (crossings among them, with the stitching of 4e87466), clocks fail on 4 pins at the typical corner, and slack and electrical are open.
+Worst hold is +0.045 ns (shift, fast), power 73.8 mW, 46,794 synthesized cells, DRC clean without density, LVS 12 of 12, IR 0.098% with every strap fed.
+The mutants check passed with the gating bench (28 of 30, 18 of 20); the main bench alone caught 25 of 30 and 17 of 20 (83.3% and 85.0%).
+
+Own checks of the same ``make signoff``, each with its bad case failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on final-10
+   * - clock tree (``make clock-check``, maximum RC at slow)
+     - pass, 18 of 18 lines: clk_dsp 2.575 / 0.429 ns (func slow; 2.610 ns in shift), clk_adc 2.220 / 0.435 ns, clk_cfg 0.085 / 0.113 / 0.148 ns after clk_dsp in func / shift / capture; worst clock-pin slew 0.236 ns against 0.595 ns
+   * - scan shift
+     - pass: 6,436 registers in 16 chains of 125 to 424, Verilator from three starts and Icarus four-state
+   * - idle power
+     - pass: 0.0682 (5.88 mW idle against 86.1 mW workload in standard cells, typical corner); the bad case reads 0.2573
+   * - floorplan and scan
+     - pass: die 2,251.20 x 1,406.16 um, utilization 55.09%
+   * - TopMetal2 spacing, clock controller, four-state reset, gating bench (15 bad cases)
+     - pass
+   * - hand-off models against flat timing, LEF against database and GDS
+     - pass (``runs/handoff.rst``); IR with supply only at TopMetal2 crossings 0.119% / 0.120% at 88.1 mW
+
 What failed or went unchecked
 -----------------------------
 
@@ -232,4 +260,6 @@ What failed or went unchecked
 * Moving every leaf buffer to its registers put some on macros (cts-5c, first global route), and a gate whose registers lay on both sides of a frame-buffer row left 102 sinks 1.5 to 2 ns late at global route; both are fixed in the tree stage (9980e2e, c08fd37).
 * Removing the macro-input buffers (run f) or blocking the junction of the frame-buffer gap and channel (run g) did not help the detours (-5.25 and -4.48 ns at global route), and neither is in the flow.
 * The restart fan-out is still built by ``repair_design`` from ``sg13g2_buf_1`` chains.
-* The main bench alone stays at 25 of 30 mutants.
+* The main bench alone stays at 25 of 30 mutants (signoff-7 too).
+* final-10's global route ended with an overflow of 4 (Metal3 1, Metal5 3), left to the detailed router, which finished without a marker.
+* The ECO's last hold repair runs after its electrical repair and upsizing, so the hold buffers it adds are checked by nothing before routing: three of them carry signoff-7's capacitance and slew misses.

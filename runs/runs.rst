@@ -327,3 +327,13 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `closure <closure.rst>`__: no ``sg13g2_buf_1`` left; the restart fan-out is a chain of five ``sg13g2_buf_2`` (+0.35 ns at global route)
+   * - final-10
+     - c4ef7d5, clean clone (run signoff-7)
+     - every stage from the RTL; ECO after routing
+     - -0.020 placed, +0.088 after the tree, -0.965 at global route, -1.298 routed, -1.366 after the clock-skew stage, -0.641 after the ECO (extracted), -0.637 in signoff-7
+     - -0.02 placed, -115.7 at global route, -11.00 routed, -1.78 after the ECO, -1.758 in signoff-7
+     - +0.045 in signoff-7
+     - 4
+     - 0
+     - 963,870 final (sign-off figure cell_area_um2, 9.6387e+05)
+     - `closure <closure.rst>`__

@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Four whole runs of ``make signoff`` have reached a verdict.
-Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases.
+Five whole runs of ``make signoff`` have reached a verdict.
+Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,14 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - clean clone with an empty HOME, every stage built from the RTL, ``SIGNOFF_FLAGS=--record``
      - final-7 (`layout <layout.rst>`__, fourth pass)
      - SIGNOFF FAIL: crossings, clocks (a pending row under which nothing failed); slack and electrical open
+   * - signoff-7
+     - c4ef7d5
+     - clean clone with an empty HOME, every stage built from the RTL by ``make signoff "SIGNOFF_FLAGS=--record --release" THREADS=12``, whose sign-off step stopped with SIGNOFF ERROR (a release compares with the record, which must be written in a run of its own); then ``signoff run signoff/drfe.toml -j 10 --record`` in the same clone
+     - final-10 (`closure <closure.rst>`__, third attempt)
+     - SIGNOFF FAIL: clocks (4 pins at 170 ps at typical); slack and electrical open
 
-``runs/signoff.csv`` holds the figures recorded by signoff-5, and `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-7, and `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+signoff-7's sign-off step took 72 minutes, 71 of them in DRC (4,274 s), on 10 cores beside the own checks of the same clone; the flow took about three hours on 4 threads to placement and 12 after it.
 signoff-5's checks and figures against their causes are in `closure <closure.rst>`__; the sign-off part took 56 minutes of DRC (3,365 s) in a run of about four hours from the clone, on a machine shared with two other layout runs.
 The first attempt at signoff-2, a clean clone of b9545c9, stopped in the ECO: its antenna round placed fill, and the stage then placed fill again over it (DPL-0033); commit 6dd5302 takes the fill out first.
 The sign-off part of each run took about 65 minutes on a shared machine, most of it in DRC (3,966 s in signoff-3).

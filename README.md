@@ -24,35 +24,37 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layo
 
 ## Targets and results
 
-Figures are from run signoff-3 on final-5 (commit 3aa2ae6) and its own checks, unless a row names another run. Rows marked new are from the runs of the correlated flow and the two-stage lanes, which have no sign-off verdict yet.
+Figures are from run signoff-7 (a clean clone of commit c4ef7d5, layout final-10) and the own checks of its `make signoff`, unless a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-3 |
-| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-3 |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-3; new: 12 of 12 on the RTL of cbdfecc (1.9847, 11) |
-| bench runs passing on both netlists from four starts | all | 12 of 12 | gatesim, signoff-3 |
-| RTL lines and branches covered | at least 90% each | 99.5% and 98.4% | signoff-3 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; by the main bench alone, which binds at a release, 25 / 17 (new, run out2 in [runs/mutants.rst](runs/mutants.rst)) | signoff-3; function-3 at 2f615f0 |
-| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 86,716 in signoff-3; new: 46,801 (46,732 logic cells) | signoff-3; synthesis of final-7 at 9edc3ce |
-| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 54.04% in place-3, new: 55.09% | place-3 at 2db523d; final-7 at 9edc3ce |
-| global route overflow | 0 | 0 | grt-5 at 3aa2ae6 |
-| setup WNS, slow corner, func / capture / shift | 0 | -0.702 / -0.702 ns (171 endpoints, TNS -38.9 ns), open / +15.293 ns; new: -1.439 / -1.439 ns (70 endpoints, TNS -38.58 ns), open | signoff-3; signoff-5 at 9edc3ce |
-| placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | new: +0.014 ns, TNS 0 (+0.067 ns after the tree's repair) | final-7 at 9edc3ce |
-| setup WNS after routing, flow's extraction at maximum RC, func | 0 | new: -5.29 ns in final-7 (-1.31 ns after its ECO); -1.04 ns in final-8 before its clock-skew stage and ECO | final-7 at 9edc3ce; final-8 at f592947 |
-| hold WNS, fast corner, func / capture / shift | 0 | +0.077 / +0.077 / +0.065 ns (slow +0.175, typical +0.130); new: +0.027 ns worst over every mode and corner | signoff-3; signoff-5 at 9edc3ce |
-| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.500 / 2.269 ns; new: 2.625 / 2.450 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
-| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.470 / 0.445 / 0.421 ns; new: 0.526 / 0.438 / 0.380 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
-| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.243 / 0.216 / 0.221 ns; new: 0.108 / 0.101 / 0.206 ns | clock-check on final-5 at maximum RC (9980e2e); on final-7 in signoff-5 |
-| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.462 ns against 0.595 ns at slow; 540 ps at typical on 24 pins, fail; new: no pin over 150 ps | clock-check on final-5 at maximum RC (9980e2e); signoff-3; signoff-5 at 9edc3ce |
-| slew, capacitance and fanout | Liberty and SDC limits | 68 slew and 13 capacitance pins over at slow, 38 slew at typical, 4 at fast, no fanout miss, open; new: 22 slew and 37 capacitance at slow, 6 and 17 at typical, 6 capacitance at fast, open | signoff-3; signoff-5 at 9edc3ce |
-| idle standard-cell power | at most 15% of full load | 7.2% (5.71 mW against 78.8 mW, typical corner); new: 6.8% (5.80 mW against 85.3 mW) | idle-power on final-5; on final-7 in signoff-5 |
-| static IR drop per rail | at most 3% | 0.19% (2.2 mV), with every TopMetal1 strap fed as a supply pin; pass in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
-| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12), the same in signoff-5 | signoff-3; signoff-5 at 9edc3ce |
-| antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-3 |
-| scan shift through 16 chains on the final netlist | pass | pass (5,799 registers, 125 to 417 a chain); new: pass (6,436 registers, 125 to 424) | scan-shift on final-5; on final-7 in signoff-5 |
-| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-5 |
-| crossings, structure | listed, clean | pass | signoff-3 |
+| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-7 |
+| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-7 |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-7 |
+| bench runs passing on both netlists from four starts | all | 12 of 12 on each | gatesim, signoff-7 |
+| RTL lines and branches covered | at least 90% each | 99.5% and 98.5% | signoff-7 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; 25 / 17 by the main bench alone, which binds at a release: **miss** ([runs/mutants.rst](runs/mutants.rst)) | signoff-7 |
+| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,794 | signoff-7 |
+| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.09% | signoff-7 (goals), floorplan check |
+| global route overflow | 0 | 4 (Metal3 1, Metal5 3) after the global-route stage's second route, left to the detailed router, which finished with no marker: **miss** at global route | final-10 at c4ef7d5 |
+| placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | -0.020 ns (one endpoint); +0.088 ns after the tree's repair | final-10 at c4ef7d5 |
+| setup WNS after routing, flow's extraction at maximum RC, func | 0 | -1.298 ns routed, -0.641 ns after the ECO | final-10 at c4ef7d5 |
+| setup WNS, slow corner, func / capture / shift | 0 | -0.637 / -0.637 ns (8 endpoints, TNS -1.758 ns) / +18.465 ns: **open** | signoff-7 |
+| hold WNS, every mode and corner | 0 | +0.045 ns (shift, fast); func fast +0.072 ns | signoff-7 |
+| clock insertion, slow, clk_dsp / clk_adc (mean, worst mode) | at most 2.7 ns | 2.610 / 2.220 ns | clock-check on final-10 in signoff-7 |
+| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.429 / 0.435 / 0.381 ns | clock-check on final-10 in signoff-7 |
+| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.085 / 0.113 / 0.148 ns | clock-check on final-10 in signoff-7 |
+| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.236 ns against 0.595 ns at slow; 4 pins at 170 ps at typical: **fail** | clock-check and signoff-7 |
+| slew, capacitance and fanout | Liberty and SDC limits | 23 slew and 4 capacitance pins at slow, 3 capacitance at typical and fast, no fanout miss: **open** | signoff-7 |
+| idle standard-cell power | at most 15% of full load | 6.8% (5.88 mW against 86.1 mW, typical corner) | idle-power on final-10 in signoff-7 |
+| power, sign-off workload | (reported) | 73.8 mW | signoff-7 |
+| static IR drop per rail | at most 3% | 0.098% (1.17 mV) with every TopMetal1 strap fed; 0.120% with supply only at assumed TopMetal2 crossings | signoff-7; ir-crossings on final-10 |
+| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-7 |
+| antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-7 |
+| scan shift through 16 chains on the final netlist | pass | pass (6,436 registers, 125 to 424 a chain) | scan-shift on final-10 in signoff-7 |
+| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-10 in signoff-7 |
+| crossings, structure | listed, clean | pass | signoff-7 |
+| hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass ([runs/handoff.rst](runs/handoff.rst)); pass | handoff checks on final-10 in signoff-7 |
 
 ## What is closed and what is open
 
@@ -61,20 +63,19 @@ Closed:
 - Reference model and a twelve-run self-checking bench that passes on the RTL and both netlists; coverage in CI.
 - A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches five more mutants.
 - The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes, timed at sign-off's parasitic corners throughout.
-- `make signoff` from a clean clone (signoff-2) builds every stage from the RTL and reaches a verdict.
-- Hold in every mode and corner, LVS, DRC, routing, antenna, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks and the port budgets passed in signoff-3.
-- Own checks passing on final-5: clock tree (now at the corners' parasitics), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench; each fails on its bad case in `tests/cases/`.
+- `make signoff` from a clean clone (signoff-2, signoff-5, signoff-7) builds every stage from the RTL and reaches a verdict.
+- Hold in every mode and corner, LVS, DRC, routing, antenna, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks, the port budgets and the die goal passed in signoff-7 (26 checks).
+- Own checks passing on final-10 in the `make signoff` of signoff-7: clock tree at the corners' parasitics (18 of 18 lines), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench, hand-off model and LEF read-back; each fails on its bad case in `tests/cases/`.
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
-Open (each miss of signoff-3 stands in `signoff/pending` with its figure):
-- Setup after routing. signoff-3's worst paths, the Farrow branch sums, are gone, but the new layouts lose time after routing on nets that detour round the frame-buffer macros (final-7: -5.29 ns on the capture multiplexer) and on `u_frame_buffer.dsp_restart`'s fan-out, buffered with `sg13g2_buf_1` chains (final-7 after its ECO: -1.31 ns into the polynomial engine). The global-route repair of f592947 takes the first away (final-8: -1.04 ns after routing); the restart fan-out is not yet fixed at its cause.
-- Electrical limits: signoff-5 has 37 capacitance pins at slow (frame-buffer `B_DOUT` up to 416 fF against 64 fF) and 22 slew pins (the capture multiplexer's route round the macros). The `scan_en` and `A_DIN` misses of signoff-3 are gone, and so is the clock-pin slew at the typical corner.
-- Crossings: signoff-5's chain 12 ended on a crossing's launch register; the stitching no longer allows it (4e87466), untested by sign-off.
+Open (each sign-off miss stands in `signoff/pending` with signoff-7's figure and cause):
+- Setup: -0.637 ns at the slow corner in func and capture, 8 endpoints inside Farrow lane 0 (TNS -1.758 ns). Placement spreads lane 0 into the channel between the frame-buffer rows ([runs/placement.png](runs/placement.png), orange), and a register there drives 346 fF after the ECO's reroute. The restart fan-out and the detours of signoff-5 are gone.
+- Electrical: 23 slew and 4 capacitance pins at the slow corner, 3 capacitance at typical and fast. All but one sit behind three hold buffers that the ECO's last hold repair put on the frame buffers' shared write data after the electrical repair.
+- Clocks (fails): 4 register clock pins at 170 ps against 150 ps at the typical corner. The frame buffers' read-stage registers in the channel share a leaf buffer with registers 270 um away across the upper frame-buffer row.
+- Global route ends with an overflow of 4 (1 on Metal3, 3 on Metal5), left to the detailed router.
 - Mutants at a release: the main bench alone catches 25 of 30 against 26. The four gating mutants change only when the idle gates open and show at no port, and a probe inside the design fails the design check, so only the extra gating bench catches them ([runs/mutants.rst](runs/mutants.rst)).
-- Release 1.0: `signoff run --release` has not been run, since no layout has passed.
+- `make signoff "SIGNOFF_FLAGS=--record --release"` stops the sign-off step with SIGNOFF ERROR (a release compares with the record, which must be written in a run of its own), so the record and the release run separately.
 - The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The IR drop with every strap fed says little about the grid; `make ir-crossings` gives the drop with supply only at assumed TopMetal2 crossings ([doc/integration.rst](doc/integration.rst)). DRC did not check density.
-- Farrow lane 0 fills the channel between the frame-buffer rows ([runs/placement.png](runs/placement.png)), which crowds the channel's only way north.
-- The place stage and `flow/repair.tcl` carry the same buffer-chain removal twice, since final-7's placement was reused and its script kept byte for byte.
 
 ## Tools
 
@@ -85,7 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | command | what it does |
 |---|---|
 | `make ci` | the test command of `.ci/run`: `make sims`, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
-| `make signoff` | the flow to the GDS where its inputs changed, `signoff run signoff/drfe.toml`, `make handoff` and the own checks with their bad cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to the GDS where its inputs changed, `signoff run signoff/drfe.toml`, `make handoff` and the own checks with their bad cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is `signoff run signoff/drfe.toml --release --out build/signoff/release` after that, in a run of its own |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, database and DEF, LEF abstract, Liberty models of func, shift and capture at the slow, typical and fast corners, netlist, SPEF at maximum and minimum RC, the constraints of each mode and the scan chain description with the test protocol ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-timing-check`, `make handoff-lef-check` | each model against flat timing of the same database (writes [runs/handoff.rst](runs/handoff.rst)), and the LEF against the database and the GDS; each has a `-bad` target that must fail |
 | `make ir-crossings` | static IR drop with supply fed only at assumed TopMetal2 crossings (an analysis, not a check) |
