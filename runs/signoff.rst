@@ -37,6 +37,11 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - clean clone with an empty HOME, every stage built from the RTL by ``make signoff "SIGNOFF_FLAGS=--record --release" THREADS=12``, whose sign-off step stopped with SIGNOFF ERROR (a release compares with the record, which must be written in a run of its own); then ``signoff run signoff/drfe.toml -j 10 --record`` in the same clone
      - final-10 (`closure <closure.rst>`__, third attempt)
      - SIGNOFF FAIL: clocks (4 pins at 170 ps at typical); slack and electrical open
+   * - release 1.0
+     - 56da3ce (the layout of c4ef7d5)
+     - ``signoff run signoff/drfe.toml -j 11 --release --out build/signoff/release`` in signoff-7's clone, checked out at 56da3ce, whose record it matched (18 of 18 figures)
+     - final-10
+     - SIGNOFF FAIL under the release bars: mutants (main bench alone 25 of 30), slack, clocks, electrical (`console <release-1.0.txt>`__)
 
 ``runs/signoff.csv`` holds the figures recorded by signoff-7, and `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
 signoff-7's sign-off step took 72 minutes, 71 of them in DRC (4,274 s), on 10 cores beside the own checks of the same clone; the flow took about three hours on 4 threads to placement and 12 after it.

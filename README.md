@@ -19,7 +19,8 @@ The closing run signoff-7 (a clean clone of commit c4ef7d5 with an empty HOME: `
 Open: setup -0.637 ns at the slow corner in func and capture (8 endpoints, TNS -1.758 ns, inside Farrow lane 0), 4 capacitance and 23 slew pins at the slow corner behind three hold buffers of the ECO, and 4 register clock pins at 170 ps against 150 ps at the typical corner (the clocks check, which fails).
 signoff-5 (final-7) read -1.439 ns on 70 endpoints, with 37 capacitance and 22 slew pins at slow; the restart fan-out, the frame-buffer output loads and the capture multiplexer's route are gone from the lists.
 Every open miss stands in `signoff/pending` with signoff-7's figure and its cause, and [runs/closure.rst](runs/closure.rst) takes each class from its cause to its fix.
-Release 1.0 goes out from final-10, the best routed database so far; the README records the verdict of its `--release` run.
+This is **release 1.0**, made from final-10, the best routed database so far. Its figures come from commit c4ef7d5 (layout) and the record of signoff-7 at 56da3ce; `signoff run signoff/drfe.toml --release` on the same clean clone at 56da3ce ended **SIGNOFF FAIL** (26 checks pass; mutants, slack, clocks and electrical fail under the release bars), console in [runs/release-1.0.txt](runs/release-1.0.txt). The release bars not met are setup (-0.637 ns), the electrical limits (23 slew and 4 capacitance pins), clock-pin slew at typical (4 pins at 170 ps) and the mutants caught by the main bench alone (25 of 30 against 26); their causes are below and in [runs/closure.rst](runs/closure.rst).
+The hand-off views are built by `make handoff` (into `build/handoff/`, after the flow) and read back by `make handoff-timing-check` and `make handoff-lef-check`; [doc/integration.rst](doc/integration.rst) describes them for chip integration.
 Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst) and the mutants in [runs/mutants.rst](runs/mutants.rst).
 
 ## Targets and results
