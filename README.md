@@ -47,6 +47,7 @@ Figures are from run signoff-7 (a clean clone of commit c4ef7d5, layout final-10
 | clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.085 / 0.113 / 0.148 ns | clock-check on final-10 in signoff-7 |
 | clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.236 ns against 0.595 ns at slow; 4 pins at 170 ps at typical: **fail** | clock-check and signoff-7 |
 | slew, capacitance and fanout | Liberty and SDC limits | 23 slew and 4 capacitance pins at slow, 3 capacitance at typical and fast, no fanout miss: **open** | signoff-7 |
+| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in the `make signoff` of signoff-7 (RTL of c4ef7d5) |
 | idle standard-cell power | at most 15% of full load | 6.8% (5.88 mW against 86.1 mW, typical corner) | idle-power on final-10 in signoff-7 |
 | power, sign-off workload | (reported) | 73.8 mW | signoff-7 |
 | static IR drop per rail | at most 3% | 0.098% (1.17 mV) with every TopMetal1 strap fed; 0.120% with supply only at assumed TopMetal2 crossings | signoff-7; ir-crossings on final-10 |
