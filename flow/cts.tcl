@@ -135,7 +135,32 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # nets are repaired, so that the long wire lies on its input, driven by the stage above. A buffer whose pins
 # spread over more than 120 um (half the perimeter of their box) stays: their centre can lie on a macro, and
 # in run cts-5c such moves left frame-buffer capture registers behind wires round the macros, 1.6 ns late.
+# A leaf whose registers lie on both sides of a macro is split at the macro first, as the gate groups are: in
+# run signoff-7 the frame buffers' read-stage registers in the channel shared a leaf with registers 270 um away
+# above the upper row, and four of their clock pins read 170 ps at the typical corner. The buffer keeps the
+# registers on one side, and a twin of the same cell, driven from the same net, takes the other side; each then
+# moves to its own registers.
 set leaves_moved 0
+set leaves_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads [loads_of $net]
+  if {[llength [lmap iterm $loads {expr {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] ? \
+    [continue] : 1}}]]} continue
+  set halves [macro_split $loads]
+  if {![llength $halves]} continue
+  set inst [$driver getInst]
+  set far [lindex $halves 1]
+  set xs [lmap iterm $far {lindex [register_point $iterm] 0}]
+  set ys [lmap iterm $far {lindex [register_point $iterm] 1}]
+  incr leaves_split
+  add_buffer $block [[$inst findITerm A] getNet] $far clkleaf_split_$leaves_split \
+    [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}] \
+    [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}] [[$inst getMaster] getName]
+}
+puts "Leaf buffers: $leaves_split split at a macro"
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]

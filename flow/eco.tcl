@@ -27,8 +27,11 @@ foreach corner {slow fast} {
 # placement, since the clock gate clones hang on its nets. Then setup at the slow corner on every failing
 # endpoint, with a small margin, and hold at both corners with a margin of 0.05 ns. Slew and capacitance are
 # checked again behind the hold buffers (run signoff-3: frame-buffer A_DIN pins at 1.2 ns of slew in the
-# typical corner), drivers that stay over their capacitance limit on the extracted wires get a stronger cell
-# (repair.tcl), and hold is repaired once more behind that.
+# typical corner), and drivers that stay over their capacitance limit on the extracted wires get a stronger cell
+# (repair.tcl). In run signoff-7 the hold repair that followed put delay cells on the frame buffers' shared
+# write data, each driving all four macros' pin buffers (503 fF against 300 fF), so the electrical repair now
+# comes last: hold is repaired again only while it misses, and each hold round is followed by the electrical
+# repair, three rounds at most.
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Clock ECO: $line"
 }
@@ -41,11 +44,18 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-upsize_overloaded_drivers
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
+for {set round 1} {$round <= 3} {incr round} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  upsize_overloaded_drivers
+  set_case_analysis 0 [get_ports scan_en]
+  set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "Hold and electrical, round %d: hold WNS %.3f ns, %d slew and %d capacitance violations" $round \
+    $hold {*}$electrical]
+  if {$hold >= 0 || $round == 3} break
+  repair_timing -hold -hold_margin 0.05
+}
 puts [format "Repair after routing: %d cells and %.0f um2 added" [expr {[llength [$block getInsts]] - $cells_before}] \
   [expr {([rsz::design_area] - $area_before) * 1e12}]]
 foreach corner {slow fast} {
