@@ -337,3 +337,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - 0
      - 963,870 final (sign-off figure cell_area_um2, 9.6387e+05)
      - `closure <closure.rst>`__
+   * - final-11
+     - 1fde4ad, clean clone
+     - every stage from the RTL to global route, stopped there
+     - +0.008 placed, -1.888 at global route
+     - 0 placed, -97.8 at global route
+     - -0.171 at global route (fast, before hold repair)
+     - 1,745
+     -
+     -
+     - `closure <closure.rst>`__: the frame-buffer channel blocked during global placement beyond an 18 um band; overflow at the west edge of the segment tables; reverted in 24f32c3
+   * - place-k
+     - 1fde4ad's tree stage on a channel blockage beyond a 30 um band and a placement density of 0.65, working copy from final-10's floorplan, 3 threads after placement
+     - placement, tree and repair, global route
+     - +0.009 placed, -0.979 at global route
+     - 0 placed, -133.5 at global route
+     - -0.288 at global route (fast, before hold repair)
+     - 84
+     -
+     -
+     - `closure <closure.rst>`__
+   * - final-12
+     - 24f32c3, clone with an empty HOME whose ``build/flow`` was seeded with final-10's databases (run signoff-8)
+     - every stage from the clock tree on; ECO after routing
+     - -0.020 placed (final-10's), +0.088 after the tree, -1.243 at global route, -0.666 after the clock-skew stage, -0.692 after the ECO (extracted), -0.694 in signoff-8
+     - -0.02 placed, -118.2 at global route, -2.555 after the clock-skew stage, -5.527 after the ECO, -5.56 in signoff-8
+     - +0.071 in signoff-8
+     - 4
+     - 0
+     - 962,855 final (sign-off figure cell_area_um2)
+     - `closure <closure.rst>`__
