@@ -6,6 +6,7 @@ This record takes each class from its cause to its fix.
 The figures after the fix are the flow's own, on the scaled extraction that matches sign-off (`correlation <correlation.rst>`__), from layout final-7 (the clean-clone run signoff-5 at commit 9edc3ce) and final-8 (final-7's tree-stage database through the global-route stage of f592947, working tree), unless a row names a sign-off run.
 The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; crossings and clocks fail; slack and electrical open), and its figures are in the last column where it measured them. Run signoff-6 is a targeted sign-off of final-8 without DRC (``--only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,crossings,lvs``).
 The third attempt, commit c4ef7d5, went through a whole clean-clone run: layout final-10, run signoff-7. Its figures are in the last column where they differ, and in the section on it below.
+The fourth attempt, commits 1fde4ad and 24f32c3, ran from the tree stage on final-10's placement: layout final-12, run signoff-8 (section below).
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +59,13 @@ The third attempt, commit c4ef7d5, went through a whole clean-clone run: layout 
      - electrical repair on global routes; repair builds from ``sg13g2_buf_2`` up, with margins of 20% at placement and 30% at global route; overloaded drivers get a stronger cell after routing
      - f592947, c4ef7d5
      - (not present)
-     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path; signoff-7 (final-10): -0.637 ns on 8 endpoints (TNS -1.758 ns), inside Farrow lane 0, no restart path among them
+     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path; signoff-7 (final-10): -0.637 ns on 8 endpoints (TNS -1.758 ns), inside Farrow lane 0, no restart path among them; signoff-8 (final-12): -0.694 ns on 15 endpoints (TNS -5.56 ns), the same lane: **open**
    * - clock-pin slew, typical
      - leaf buffers up to 385 um from their registers
-     - leaf buffers move among their registers unless their pins spread over 120 um; gate groups split at macros
-     - 1ed76a1, 9980e2e, c08fd37
+     - leaf buffers move among their registers unless their pins spread over 120 um; gate groups and leaves split at macros
+     - 1ed76a1, 9980e2e, c08fd37, 1fde4ad
      - 24 pins, 540 ps
-     - signoff-5: no pin over (clocks check 27 of 27 items, the stale pending row aside); signoff-7: 4 pins at 170 ps, read-stage registers in the frame-buffer channel on a leaf buffer 270 um away across the macro
+     - signoff-5: no pin over (clocks check 27 of 27 items, the stale pending row aside); signoff-7: 4 pins at 170 ps, read-stage registers in the frame-buffer channel on a leaf buffer 270 um away across the macro; signoff-8 (leaves split at macros, 1fde4ad): no pin over
    * - clock trees
      - (met in final-5)
      - gate groups split at macros; clk_cfg trimmed from the extracted wires
@@ -88,7 +89,7 @@ The third attempt, commit c4ef7d5, went through a whole clean-clone run: layout 
      - repair on the scaled parasitics, and on global routes; a buffer at every macro output; overloaded drivers upsized after routing
      - 1ed76a1, f592947, c4ef7d5
      - 13 pins at slow
-     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum
+     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum; signoff-8 (electrical repair after each hold round, 1fde4ad): 1 capacitance pin (a hold buffer, 310.5 fF) and 2 slew pins (a lane-1 sum, 2.76 ns) at slow, none at typical or fast
    * - mutants, main bench alone
      - the four gating mutants change only when the idle gates open
      - two bench passes compared at the ports
@@ -249,6 +250,75 @@ Own checks of the same ``make signoff``, each with its bad case failing:
    * - hand-off models against flat timing, LEF against database and GDS
      - pass (``runs/handoff.rst``); IR with supply only at TopMetal2 crossings 0.119% / 0.120% at 88.1 mW
 
+Fourth attempt: 1fde4ad and 24f32c3 (final-11, final-12, run signoff-8)
+------------------------------------------------------------------------
+
+Commit 1fde4ad took on signoff-7's three misses at their causes:
+
+* Global placement blocked the channel between the frame-buffer rows, beyond an 18 um band at the lower row's pins, and took the blockage out again before writing its database, to keep Farrow lane 0 out of the channel.
+  On final-10's netlist the lane kept 8 of its registers in the channel after global placement, against 118, and placement ended at +0.008 ns.
+* The tree stage splits a leaf whose registers lie on both sides of a macro, as the gate groups already were: the buffer keeps one side, and a twin of the same cell on the same input net takes the other.
+  On final-10's placement it split 4 leaves, among them the frame-buffer read-stage leaf of signoff-7's 170 ps clock pins.
+* The ECO ends with the electrical repair and the upsizing, after each hold round; hold is repaired again only while it misses, three rounds at most.
+
+The clean clone of 1fde4ad (final-11) placed at +0.008 ns, but its global route overflowed 1,745 times (final-10: 4), nearly all at the west edge of the segment tables and the mouth of their channel (x 1,400 to 1,700 um, y 800 to 1,200 um), and read -1.888 ns (TNS -97.8 ns).
+The cells taken out of the channel had crowded the logic round the segment tables.
+The run was stopped at global route.
+A working copy with a 30 um band and a placement density of 0.65 (place-k, 3 threads after placement) placed at +0.009 ns and read -0.979 ns at global route (TNS -133.5 ns) with an overflow of 84, no better than final-10.
+Commit 24f32c3 took the blockage out again, and this is the third placement attempt at lane 0 that has not closed it.
+
+Run final-12 is a clone of 24f32c3 whose ``build/flow`` was seeded with final-10's databases (clean clone of c4ef7d5): the content stamps matched through placement, so synthesis, floorplan and placement are final-10's, and every stage from the tree on was built by the new scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of final-12
+     - setup WNS / TNS, func slow (ns)
+     - hold WNS, func (ns)
+   * - placed (final-10's)
+     - -0.020 / -0.02
+     -
+   * - after the tree's repair (488 cells, 8,147 um\ :sup:`2`; 4 leaves split at a macro)
+     - +0.088 / 0
+     - +0.036 (fast)
+   * - global route (estimate; overflow 4, Metal3 2, Metal5 2)
+     - -1.243 / -118.2
+     - -0.498 (fast)
+   * - after the clock-skew stage, extracted
+     - -0.666 / -2.555 (final-10: -1.366)
+     - -0.179 (fast)
+   * - after the ECO, its estimate (102 cells, 1,742 um\ :sup:`2`; 7 drivers upsized; one hold round)
+     - -0.296 / -0.429
+     - +0.051 (fast)
+   * - after the ECO, extracted
+     - -0.692 / -5.527
+     - +0.046 (fast)
+   * - signoff-8, slow corner, func and capture
+     - -0.694 / -5.56 (15 endpoints)
+     - met in every mode and corner, worst +0.071
+
+The ECO's electrical round after its hold round left 4 slew and 1 capacitance violation on its own estimates, and hold stayed met, so no second hold round ran.
+Sign-off reads 2 slew pins and 1 capacitance pin over at the slow corner, none at typical or fast (signoff-7: 23 slew and 4 capacitance at slow, 3 capacitance at typical and fast): a lane-1 partial sum's last gate (``_42847_``, 2.76 ns against 2.51 ns) and a hold buffer at 310.5 fF against 300 fF.
+The clocks check passes on every item but the pending row ``drfe:clocks``, under which nothing fails any more, so the row is removed: no register clock pin is over 150 ps at the typical corner.
+
+Setup is now the one class that moves the wrong way.
+The worst path runs inside Farrow lane 0 as before::
+
+    u_lane0.g_component[0].tap[23] (sdfrbpq_2 after the ECO, 300 fF, 0.96 ns slew, 0.97 ns)
+      -> buf_4 -> buf_2 -> ... 22 levels of the branch-2 sum
+      -> _43921_ (xnor2_1, 94 fF, 1.22 ns slew, 0.97 ns) -> u_lane0.g_component[0].g_branch[2].partial[29]/D   -0.692 ns
+
+Two routed wires carry about 1.2 ns of it: the tap register's output to its fan-out buffers, and the last gate's output to the partial-sum register.
+The ECO's estimate of -0.296 ns did not hold once its nets were routed again, as in final-10 (-0.361 estimated, -0.641 extracted): a setup repair on extracted wires sizes cells and buffers nets whose new routes then run longer than its estimate.
+What would close it at the cause is placement that keeps each branch sum's registers beside its logic; blocking the channel moved the congestion rather than the lane.
+
+Sign-off of the fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff "SIGNOFF_FLAGS=--record" THREADS=12`` in final-12's clone (empty HOME) built the stages from the tree on, ran ``signoff run signoff/drfe.toml -j 12 --record`` (run signoff-8, `console <signoff-8.txt>`__), the hand-off views and the own checks.
+signoff-8 ended SIGNOFF FAIL: 26 checks pass (DRC without density in 3,519 s, LVS 12 of 12, crossings, hold +0.071 ns, mutants with the gating bench, IR, power 73.7 mW, 46,794 synthesized cells, the die goal); clocks fails only on the pending row ``drfe:clocks``, under which nothing fails any more; slack and electrical are open.
+The row is removed.
+
 What failed or went unchecked
 -----------------------------
 
@@ -262,4 +332,7 @@ What failed or went unchecked
 * The restart fan-out is still built by ``repair_design`` from ``sg13g2_buf_1`` chains.
 * The main bench alone stays at 25 of 30 mutants (signoff-7 too).
 * final-10's global route ended with an overflow of 4 (Metal3 1, Metal5 3), left to the detailed router, which finished without a marker.
-* The ECO's last hold repair runs after its electrical repair and upsizing, so the hold buffers it adds are checked by nothing before routing: three of them carry signoff-7's capacitance and slew misses.
+* The ECO's last hold repair runs after its electrical repair and upsizing, so the hold buffers it adds are checked by nothing before routing: three of them carry signoff-7's capacitance and slew misses. From 1fde4ad each hold round is followed by the electrical repair (signoff-8: 1 capacitance pin at a hold buffer, 310.5 fF, left on the routed wires).
+* Blocking the frame-buffer channel during global placement (final-11, place-k) kept lane 0 out of it but overflowed global route round the segment tables; the blockage is not in the flow.
+* The ECO's setup repair on extracted wires does not hold once its nets are routed again (final-10: -0.361 estimated, -0.641 extracted; final-12: -0.296, -0.692); no second ECO round on the new extraction has been tried.
+* final-12 reuses final-10's synthesis, floorplan and placement through content stamps; no clean clone has run 24f32c3 from the RTL.

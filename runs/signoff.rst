@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Five whole runs of ``make signoff`` have reached a verdict.
+Six whole runs of ``make signoff`` have reached a verdict.
 Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff`` (below).
 
 .. list-table::
@@ -42,8 +42,14 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - ``signoff run signoff/drfe.toml -j 11 --release --out build/signoff/release`` in signoff-7's clone, checked out at 56da3ce, whose record it matched (18 of 18 figures)
      - final-10
      - SIGNOFF FAIL under the release bars: mutants (main bench alone 25 of 30), slack, clocks, electrical (`console <release-1.0.txt>`__)
+   * - signoff-8
+     - 24f32c3
+     - clone with an empty HOME whose ``build/flow`` was seeded with final-10's databases; every stage from the clock tree on built by ``make signoff "SIGNOFF_FLAGS=--record" THREADS=12`` (``signoff run signoff/drfe.toml -j 12 --record``)
+     - final-12 (`closure <closure.rst>`__, fourth attempt)
+     - SIGNOFF FAIL: clocks (only the pending row ``drfe:clocks``, under which nothing failed; removed, and ``--only clocks`` then passed 27 of 27 items); slack and electrical open
 
-``runs/signoff.csv`` holds the figures recorded by signoff-7, and `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-8, and `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+signoff-8's sign-off step took about an hour, most of it in DRC (3,519 s), on 12 cores; the stages from the tree on took 2 hours 20 minutes on 12 threads (8,433 s by the stage times).
 signoff-7's sign-off step took 72 minutes, 71 of them in DRC (4,274 s), on 10 cores beside the own checks of the same clone; the flow took about three hours on 4 threads to placement and 12 after it.
 signoff-5's checks and figures against their causes are in `closure <closure.rst>`__; the sign-off part took 56 minutes of DRC (3,365 s) in a run of about four hours from the clone, on a machine shared with two other layout runs.
 The first attempt at signoff-2, a clean clone of b9545c9, stopped in the ECO: its antenna round placed fill, and the stage then placed fill again over it (DPL-0033); commit 6dd5302 takes the fill out first.
@@ -93,6 +99,43 @@ Checks
      - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
 The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
+
+Timing of signoff-8
+-------------------
+
+Worst slack in ns (final-12, 24f32c3), TNS in brackets where setup misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - -0.694 (15 endpoints, TNS -5.56)
+     - +2.700
+     - +3.132
+     - +0.221
+     - +0.161
+     - +0.071
+   * - shift
+     - +18.399
+     - +20.157
+     - +21.165
+     - +0.208
+     - +0.150
+     - +0.075
+   * - capture
+     - -0.694 (15 endpoints, TNS -5.56)
+     - +2.700
+     - +3.132
+     - +0.221
+     - +0.161
+     - +0.071
 
 Timing of signoff-3
 -------------------
