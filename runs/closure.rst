@@ -319,6 +319,26 @@ Sign-off of the fourth attempt
 signoff-8 ended SIGNOFF FAIL: 26 checks pass (DRC without density in 3,519 s, LVS 12 of 12, crossings, hold +0.071 ns, mutants with the gating bench, IR, power 73.7 mW, 46,794 synthesized cells, the die goal); clocks fails only on the pending row ``drfe:clocks``, under which nothing fails any more; slack and electrical are open.
 The row is removed.
 
+Own checks of the same ``make signoff`` on final-12, each with its bad case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on final-12
+   * - clock tree (``make clock-check``, maximum RC at slow)
+     - pass, 18 of 18 lines: clk_dsp 2.596 / 0.530 ns (func slow; 2.577 ns in shift), clk_adc 2.221 / 0.400 ns (0.427 ns skew in shift), clk_cfg 0.082 / 0.159 / 0.139 ns after clk_dsp in func / shift / capture; worst clock-pin slew 0.222 ns against 0.595 ns; the bad case fails 18 of 24 lines
+   * - scan shift
+     - pass: 6,436 registers in 16 chains of 125 to 424, Verilator from three starts and Icarus four-state; the bad case (two registers swapped) fails
+   * - idle power
+     - pass: 0.0686 (5.90 mW idle against 85.95 mW workload in standard cells, typical corner); the bad case reads 0.2576 and fails
+   * - floorplan and scan, clock controller, four-state reset, gating bench (15 bad cases)
+     - pass
+   * - TopMetal2 spacing
+     - pass, no TopMetal2 shape; the bad case fails
+   * - hand-off models against flat timing, LEF against database and GDS
+     - pass (0 differences over 20 ps; the record in ``runs/handoff.rst`` stays that of final-10, release 1.0); each bad case fails. IR with supply only at TopMetal2 crossings 0.119% / 0.116% at 87.9 mW
+
 What failed or went unchecked
 -----------------------------
 

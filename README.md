@@ -48,16 +48,16 @@ Figures are from run signoff-8 (commit 24f32c3, layout final-12) and the own che
 | clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.082 / 0.159 / 0.139 ns | clock-check on final-12 in signoff-8 |
 | clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.222 ns against 0.595 ns at slow; no pin over 150 ps at typical (the clocks check fails only on its stale pending row, removed) | clock-check and signoff-8 |
 | slew, capacitance and fanout | Liberty and SDC limits | 2 slew pins and 1 capacitance pin at slow, none at typical or fast, no fanout miss: **open** | signoff-8 |
-| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in the `make signoff` of signoff-7 (RTL of c4ef7d5) |
-| idle standard-cell power | at most 15% of full load | 6.8% (5.88 mW against 86.1 mW, typical corner) | idle-power on final-10 in signoff-7 |
+| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in the `make signoff` of signoff-8 (RTL of 24f32c3, unchanged since c4ef7d5) |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.90 mW against 86.0 mW, typical corner) | idle-power on final-12 in signoff-8 |
 | power, sign-off workload | (reported) | 73.7 mW | signoff-8 |
-| static IR drop per rail | at most 3% | 0.088% (1.06 mV) with every TopMetal1 strap fed; IRX with supply only at assumed TopMetal2 crossings | signoff-8; ir-crossings on final-12 |
+| static IR drop per rail | at most 3% | 0.088% (1.06 mV) with every TopMetal1 strap fed; 0.119% with supply only at assumed TopMetal2 crossings | signoff-8; ir-crossings on final-12 |
 | DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-8 |
 | antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-8 |
-| scan shift through 16 chains on the final netlist | pass | pass (6,436 registers, 125 to 424 a chain) | scan-shift on final-10 in signoff-7 |
-| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-10 in signoff-7 |
+| scan shift through 16 chains on the final netlist | pass | pass (6,436 registers, 125 to 424 a chain) | scan-shift on final-12 in signoff-8 |
+| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-12 in signoff-8 |
 | crossings, structure | listed, clean | pass | signoff-8 |
-| hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass ([runs/handoff.rst](runs/handoff.rst)); pass | handoff checks on final-10 in signoff-7 |
+| hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass ([runs/handoff.rst](runs/handoff.rst), final-10, release 1.0); pass; final-12: pass, pass | handoff checks on final-10 in signoff-7 and on final-12 in signoff-8 |
 
 ## What is closed and what is open
 
@@ -68,7 +68,7 @@ Closed:
 - The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes, timed at sign-off's parasitic corners throughout.
 - `make signoff` from a clean clone (signoff-2, signoff-5, signoff-7) builds every stage from the RTL and reaches a verdict; signoff-8 rebuilt every stage from the tree on in a clone seeded with final-10's databases.
 - Hold in every mode and corner, LVS, DRC, routing, antenna, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks, the port budgets and the die goal passed in signoff-7 and signoff-8 (26 checks each).
-- Own checks passing on final-10 in the `make signoff` of signoff-7: clock tree at the corners' parasitics (18 of 18 lines), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench, hand-off model and LEF read-back; each fails on its bad case in `tests/cases/`.
+- Own checks passing on final-10 in the `make signoff` of signoff-7, and again on final-12 in that of signoff-8: clock tree at the corners' parasitics (18 of 18 lines), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench, hand-off model and LEF read-back; each fails on its bad case in `tests/cases/`.
 - Register clock-pin slew at the typical corner: no pin over 150 ps in signoff-8 (leaf buffers split at macros); the clocks check passes 27 of 27 items on final-12 once the stale pending row is removed (`signoff run signoff/drfe.toml --only clocks` at 697f1f3).
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
