@@ -31,18 +31,22 @@ foreach corner {slow fast} {
 # (repair.tcl). In run signoff-7 the hold repair that followed put delay cells on the frame buffers' shared
 # write data, each driving all four macros' pin buffers (503 fF against 300 fF), so the electrical repair now
 # comes last: hold is repaired again only while it misses, and each hold round is followed by the electrical
-# repair, three rounds at most.
+# repair, three rounds at most. The setup repair only resizes cells and swaps pins: a net that a repair makes
+# has no routed wire until eco_end, and the timer takes it without one (run signoff-8: 20 fF estimated, 166 fF
+# extracted), so a new buffer cannot be judged here, while a resized cell keeps its wires' extracted values.
+# Antenna diodes are off their nets meanwhile (eco_route.tcl).
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Clock ECO: $line"
 }
 eco_begin $block
+eco_detach_diodes $block
 set_max_fanout 8 [current_design]
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports scan_en]
@@ -63,6 +67,7 @@ foreach corner {slow fast} {
     $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
+eco_attach_diodes
 eco_end $block $reports/eco_drc.rpt $reports/eco_antennas.rpt
 
 write_db $::env(FLOW_BUILD)/5_eco.odb
