@@ -184,6 +184,50 @@ proc balance_clock_skew {block clocks} {
         }
       }
 
+      # Macro clock pins at the floor
+      # An SRAM's read access takes 6.96 ns of the 8.33 ns period at the slow corner, and in run signoff-8 the
+      # frame buffer's B_CLK came 0.46 ns after its capture registers' clocks, behind two clk_early_* and four
+      # delaybuf_* cells (u_frame_buffer.capture[7] -0.287 ns). Paths into the macros had at least 0.9 ns of
+      # setup slack and those out of them 2.2 ns of hold slack at the fast corner, so each macro clock pin loses
+      # the delay cells of its chain while it stays at or above the window's floor.
+      dict for {name time} $::skew_time {
+        set iterm [$block findITerm $name]
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set chain {}
+        set net [$iterm getNet]
+        # Macro pins that share the net (two ports or two macros on one leaf) move together, the earliest first.
+        foreach load [loads_of $net] {
+          if {![[[$load getInst] getMaster] isBlock]} {
+            set net NULL
+            break
+          }
+          if {[dict exists $::skew_time [$load getName]]} {
+            set time [expr {min($time, [dict get $::skew_time [$load getName]])}]
+          }
+        }
+        if {$net eq "NULL"} continue
+        while {[llength $chain] == 0 || [llength [loads_of $net]] == 1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![skew_is_delay [$driver getInst]] || [[$driver getInst] getName] in $changed} break
+          lappend chain [$driver getInst]
+          set net [[skew_input [$driver getInst]] getNet]
+        }
+        set saved 0
+        set taken 0
+        foreach inst $chain {
+          set delay [expr {[skew_pin_time [[skew_output $inst] getName] $clock] -
+            [skew_pin_time [[skew_input $inst] getName] $clock]}]
+          if {$time - $saved - $delay < $floor} break
+          set saved [expr {$saved + $delay}]
+          lappend removals [$inst getName]
+          lappend changed [$inst getName]
+          incr taken
+        }
+        if {$taken} {
+          puts [format "CLOCK SKEW %s: %d delay cells before %s removed, %.3f ns earlier" $clock $taken $name $saved]
+        }
+      }
+
       # Early cones, outermost first; a sink clock pin stands for itself
       set candidates {}
       foreach entry $clock_cells {

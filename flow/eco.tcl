@@ -22,41 +22,38 @@ foreach corner {slow fast} {
 }
 
 # REPAIR
-# The clock trees were balanced on the routed wires in the stage before. Slew, capacitance and fanout come first,
-# with Liberty's fanout limit of 8 and margins of 10%. scan_en is freed from case analysis for it, as at
-# placement, since the clock gate clones hang on its nets. Then setup at the slow corner on every failing
-# endpoint, with a small margin, and hold at both corners with a margin of 0.05 ns. Slew and capacitance are
-# checked again behind the hold buffers (run signoff-3: frame-buffer A_DIN pins at 1.2 ns of slew in the
-# typical corner), and drivers that stay over their capacitance limit on the extracted wires get a stronger cell
-# (repair.tcl). In run signoff-7 the hold repair that followed put delay cells on the frame buffers' shared
-# write data, each driving all four macros' pin buffers (503 fF against 300 fF), so the electrical repair now
-# comes last: hold is repaired again only while it misses, and each hold round is followed by the electrical
-# repair, three rounds at most. The setup repair only resizes cells and swaps pins: a net that a repair makes
-# has no routed wire until eco_end, and the timer takes it without one (run signoff-8: 20 fF estimated, 166 fF
-# extracted), so a new buffer cannot be judged here, while a resized cell keeps its wires' extracted values.
-# Antenna diodes are off their nets meanwhile (eco_route.tcl).
+# The clock trees were balanced on the routed wires in the stage before. A net that a repair makes has no routed
+# wire until eco_end, and the timer takes it without one (run signoff-8: a new fan-out net read 20 fF here and
+# 166 fF once routed), so nothing here buffers a net for timing or fanout. In signoff-8 repair_design split a
+# lane-0 inverter's net on fanout, counting four antenna diodes among its nine loads where the block's limit
+# leaves diodes aside, and the path went from +0.018 to -0.692 ns. Slew and capacitance are therefore repaired
+# on the extracted wires by stronger cells, and by a buffer at the output of a cell that has no stronger size
+# (repair.tcl); fanout without diodes was repaired on the global routes and is reported here. scan_en is freed
+# from case analysis for it, as at placement, since the clock gate clones hang on its nets. Then setup at the
+# slow corner on every failing endpoint, by sizing and pin swaps only, with a small margin, and hold at both
+# corners with a margin of 0.05 ns. In run signoff-7 a hold repair after the electrical repair put delay cells
+# on the frame buffers' shared write data (503 fF against 300 fF), so the electrical repair comes last: hold is
+# repaired again only while it misses, and each hold round is followed by the electrical repair, three rounds
+# at most.
 foreach line [report_clock_arrivals {clk_dsp clk_adc clk_cfg} {slow fast}] {
   puts "Clock ECO: $line"
 }
 eco_begin $block
-eco_detach_diodes $block
-set_max_fanout 8 [current_design]
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+upsize_overloaded_drivers
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
   upsize_overloaded_drivers
   set_case_analysis 0 [get_ports scan_en]
   set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
   set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts [format "Hold and electrical, round %d: hold WNS %.3f ns, %d slew and %d capacitance violations" $round \
-    $hold {*}$electrical]
+  puts [format "Hold and electrical, round %d: hold WNS %.3f ns, %d slew and %d capacitance violations,\
+    %d nets over 8 loads besides antenna diodes" $round $hold {*}$electrical [fanout_overloads]]
   if {$hold >= 0 || $round == 3} break
   repair_timing -hold -hold_margin 0.05
 }
@@ -67,7 +64,6 @@ foreach corner {slow fast} {
     $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
 }
-eco_attach_diodes
 eco_end $block $reports/eco_drc.rpt $reports/eco_antennas.rpt
 
 write_db $::env(FLOW_BUILD)/5_eco.odb

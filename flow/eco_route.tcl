@@ -25,35 +25,6 @@ proc eco_begin {block} {
   global_route -start_incremental
 }
 
-# ANTENNA DIODES DURING A REPAIR
-# The timer counts an antenna diode's input as a load (Liberty's default fanout_load of 1), while the fanout
-# limit that the block is held to leaves diodes aside. In run signoff-8 the ECO's repair_design found a lane-0
-# inverter with eight loads and a diode over the limit of 8, put a buffer before the eight, and left the inverter
-# driving the diode 670 um away; the repair timed the new nets without wires (20 fF where the extraction later
-# found 166 fF), and the path went from +0.018 to -0.692 ns. The diodes are taken off their nets while the
-# repairs run and put back on the same nets before eco_end routes, so that an untouched net keeps its pins.
-proc eco_detach_diodes {block} {
-  set ::eco_diodes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    set iterm [$inst findITerm A]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend ::eco_diodes [list $iterm $net]
-    $iterm disconnect
-  }
-  puts "ECO: [llength $::eco_diodes] antenna diodes taken off their nets for the repair"
-}
-
-proc eco_attach_diodes {} {
-  foreach entry $::eco_diodes {
-    lassign $entry iterm net
-    $iterm connect $net
-  }
-  puts "ECO: [llength $::eco_diodes] antenna diodes put back"
-  set ::eco_diodes {}
-}
-
 proc eco_end {block drc_report antenna_report} {
   detailed_placement
   check_placement -verbose

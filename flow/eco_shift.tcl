@@ -21,18 +21,15 @@ foreach corner {slow fast} {
     [sta::total_negative_slack -corner $corner -min]]
 }
 eco_begin $block
-eco_detach_diodes $block
 repair_timing -hold -hold_margin 0.1
 
 # The functional ECO's electrical repair came before these buffers and the reroute, and in run signoff-8 a lane-1
-# sum gate ended at 2.762 ns of slew against 2.507 ns on its rerouted wire. The same repair runs again here,
-# with the diodes off their nets as in the functional ECO, and reports what it leaves.
-repair_design -slew_margin 10 -cap_margin 10
+# sum gate ended at 2.762 ns of slew against 2.507 ns on its rerouted wire. The same repair of overloaded
+# drivers runs again here (repair.tcl), and the stage reports what it leaves.
 upsize_overloaded_drivers
-puts [format "Electrical after the shift ECO: %d slew and %d capacitance violations, hold WNS %.3f ns" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-  [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]]
-eco_attach_diodes
+puts [format "Electrical after the shift ECO: %d slew and %d capacitance violations, %d nets over 8 loads\
+  besides antenna diodes; hold WNS %.3f ns" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [fanout_overloads] [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]]
 foreach corner {slow fast} {
   puts [format "TIMING after repair (estimated), shift %s: setup WNS %.3f ns; hold WNS %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]

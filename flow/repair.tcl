@@ -130,3 +130,23 @@ proc upsize_overloaded_drivers {{rounds 3}} {
   }
   return $total
 }
+
+# FANOUT BESIDES ANTENNA DIODES
+# The block's fanout limit of 8 leaves antenna diodes aside, while the timer counts each diode's input as a
+# load. The count of nets whose loads other than diodes exceed 8 is what the routed stages report.
+proc fanout_overloads {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -32,45 +32,6 @@ proc new_net {block name} {
   return $net
 }
 
-# MACRO READ DATA REGISTERS AT THE PINS
-# The SRAMs' read access takes 6.96 ns of the 8.33 ns period at the slow corner, so the register that takes a
-# macro output has about 1 ns for its wire, while its own output has a whole cycle. Global placement puts it
-# between the pin and the logic that it feeds: in run signoff-8 frame-buffer capture registers sat up to 930 um
-# from their B_DOUT pins (u_frame_buffer.capture[7] -0.287 ns, 0.37 ns of wire after the pin buffer). A register
-# whose data input is the only load of a macro output goes next to that pin, on the side of the macro that the
-# pin faces, before the chains are ordered; the detailed placement of the next stage makes it legal.
-set pin_registers 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    if {[llength $loads] != 1} continue
-    set load [lindex $loads 0]
-    set register [$load getInst]
-    if {![string match sg13g2_sdf* [[$register getMaster] getName]] || [[$load getMTerm] getName] ne "D"} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    set gap [expr {round(2.0 * $dbu)}]
-    set height [[$register getMaster] getHeight]
-    if {$y <= [$box yMin]} {
-      set y [expr {[$box yMin] - $gap - $height}]
-    } elseif {$y >= [$box yMax]} {
-      set y [expr {[$box yMax] + $gap}]
-    } elseif {$x <= [$box xMin]} {
-      set x [expr {[$box xMin] - $gap - [[$register getMaster] getWidth]}]
-    } else {
-      set x [expr {[$box xMax] + $gap}]
-    }
-    $register setLocation $x $y
-    incr pin_registers
-  }
-}
-puts "Macro read data registers moved to their pins: $pin_registers"
-
 # REGISTERS BY DOMAIN
 # Each chain stays inside one functional domain, so that it shifts through a single clock tree and needs no
 # lockup latch.
