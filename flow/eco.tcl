@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
-source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
@@ -28,9 +28,9 @@ foreach corner {slow fast} {
 # lane-0 inverter's net on fanout, counting four antenna diodes among its nine loads where the block's limit
 # leaves diodes aside, and the path went from +0.018 to -0.692 ns. Slew and capacitance are therefore repaired
 # on the extracted wires by stronger cells, and by a buffer at the output of a cell that has no stronger size
-# (repair.tcl); fanout without diodes was repaired on the global routes and is reported here. scan_en is freed
-# from case analysis for it, as at placement, since the clock gate clones hang on its nets. Then setup at the
-# slow corner on every failing endpoint, by sizing and pin swaps only, with a small margin, and hold at both
+# (eco_repair.tcl); fanout without diodes was repaired on the global routes and is reported here. scan_en is
+# freed from case analysis for it, as at placement, since the clock gate clones hang on its nets. Then setup at
+# the slow corner on every failing endpoint, by sizing and pin swaps only, with a small margin, and hold at both
 # corners with a margin of 0.05 ns. In run signoff-7 a hold repair after the electrical repair put delay cells
 # on the frame buffers' shared write data (503 fF against 300 fF), so the electrical repair comes last: hold is
 # repaired again only while it misses, and each hold round is followed by the electrical repair, three rounds
@@ -42,13 +42,13 @@ eco_begin $block
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
 unset_case_analysis [get_ports scan_en]
-upsize_overloaded_drivers
+repair_overloaded_drivers
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -setup_margin 0.05 -max_passes 20 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
   unset_case_analysis [get_ports scan_en]
-  upsize_overloaded_drivers
+  repair_overloaded_drivers
   set_case_analysis 0 [get_ports scan_en]
   set hold [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
   set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]

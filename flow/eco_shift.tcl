@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
-source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
@@ -25,8 +25,8 @@ repair_timing -hold -hold_margin 0.1
 
 # The functional ECO's electrical repair came before these buffers and the reroute, and in run signoff-8 a lane-1
 # sum gate ended at 2.762 ns of slew against 2.507 ns on its rerouted wire. The same repair of overloaded
-# drivers runs again here (repair.tcl), and the stage reports what it leaves.
-upsize_overloaded_drivers
+# drivers runs again here (eco_repair.tcl), and the stage reports what it leaves.
+repair_overloaded_drivers
 puts [format "Electrical after the shift ECO: %d slew and %d capacitance violations, %d nets over 8 loads\
   besides antenna diodes; hold WNS %.3f ns" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [fanout_overloads] [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]]

@@ -202,7 +202,7 @@ $(FLOW_BUILD)/5_clock.spef: $(FLOW_BUILD)/5_clock_spef.stamp
 
 $(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef FORCE
 	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef flow/eco.tcl flow/routing.tcl \
-	  flow/eco_route.tcl flow/repair.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
+	  flow/eco_route.tcl flow/eco_repair.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
 	$(call flow_openroad,eco,flow/eco.tcl,$(FLOW_LATE))
@@ -216,7 +216,7 @@ $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco_spef.stamp
 
 $(FLOW_BUILD)/5_eco_shift.stamp: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef FORCE
 	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef flow/eco_shift.tcl flow/routing.tcl \
-	  flow/eco_route.tcl flow/repair.tcl flow/timing.tcl flow/libraries.tcl constraints/shift.sdc
+	  flow/eco_route.tcl flow/eco_repair.tcl flow/timing.tcl flow/libraries.tcl constraints/shift.sdc
 
 $(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/5_eco_shift.stamp
 	$(call flow_openroad,eco_shift,flow/eco_shift.tcl,FLOW_SDC=$(abspath constraints/shift.sdc) $(FLOW_LATE))
