@@ -206,25 +206,41 @@ proc balance_clock_skew {block clocks} {
           }
         }
         if {$net eq "NULL"} continue
+        # A pin below a late chain that the rule above shortens is left as it is: in final-14 the frame buffer's
+        # B_CLK pins lost 0.43 ns of their own chain and the shortening above it as well, and came 1.16 ns
+        # earlier, 0.45 ns below the floor (clk_dsp skew 0.923 ns).
+        set first [$net getFirstOutput]
+        if {$first ne "NULL" && [skew_is_clock_cell [$first getInst]]} {
+          set above [concat [list [[$first getInst] getName]] [skew_ancestors [$first getInst]]]
+          if {[llength [lmap cell $above {expr {$cell in $changed ? 1 : [continue]}}]]} continue
+        }
+        set shortened 0
         while {[llength $chain] == 0 || [llength [loads_of $net]] == 1} {
           set driver [$net getFirstOutput]
-          if {$driver eq "NULL" || ![skew_is_delay [$driver getInst]] || [[$driver getInst] getName] in $changed} break
+          if {$driver eq "NULL" || ![skew_is_delay [$driver getInst]]} break
+          if {[[$driver getInst] getName] in $changed} {
+            set shortened 1
+          }
           lappend chain [$driver getInst]
           set net [[skew_input [$driver getInst]] getNet]
         }
-        set saved 0
+        if {$shortened} continue
+        # Once a cell is gone the pin hangs on the net at its input, and arrives no earlier than that input did,
+        # so a cell goes only while the clock reaches its input at or after the floor. The sum of the cells' own
+        # delays can fall short of what the removal saves.
         set taken 0
+        set reached $time
         foreach inst $chain {
-          set delay [expr {[skew_pin_time [[skew_output $inst] getName] $clock] -
-            [skew_pin_time [[skew_input $inst] getName] $clock]}]
-          if {$time - $saved - $delay < $floor} break
-          set saved [expr {$saved + $delay}]
+          set input_time [skew_pin_time [[skew_input $inst] getName] $clock]
+          if {$input_time < $floor} break
+          set reached $input_time
           lappend removals [$inst getName]
           lappend changed [$inst getName]
           incr taken
         }
         if {$taken} {
-          puts [format "CLOCK SKEW %s: %d delay cells before %s removed, %.3f ns earlier" $clock $taken $name $saved]
+          puts [format "CLOCK SKEW %s: %d delay cells before %s removed, from %.3f ns to no earlier than %.3f ns" \
+            $clock $taken $name $time $reached]
         }
       }
 
