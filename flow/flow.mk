@@ -132,13 +132,14 @@ FLOW_SRAM_GDS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: cts global_route route clock_eco eco eco_shift final gds
+.PHONY: cts global_route route clock_eco eco eco_shift eco_setup final gds
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 clock_eco: $(FLOW_BUILD)/5_clock.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 eco_shift: $(FLOW_BUILD)/5_eco_shift.odb
+eco_setup: $(FLOW_BUILD)/5_eco_setup.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -221,8 +222,22 @@ $(FLOW_BUILD)/5_eco_shift.stamp: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spe
 $(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/5_eco_shift.stamp
 	$(call flow_openroad,eco_shift,flow/eco_shift.tcl,FLOW_SDC=$(abspath constraints/shift.sdc) $(FLOW_LATE))
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco_shift.odb FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco_shift.odb flow/finish.tcl flow/libraries.tcl constraints/func.sdc
+# Last setup repair by sizing, on the extraction of the shift ECO's database
+$(FLOW_BUILD)/5_eco_shift_spef.stamp: $(FLOW_BUILD)/5_eco_shift.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco_shift.odb flow/extract.tcl flow/libraries.tcl
+
+$(FLOW_BUILD)/5_eco_shift.spef: $(FLOW_BUILD)/5_eco_shift_spef.stamp
+	$(call flow_openroad,extract_eco_shift,flow/extract.tcl,STAGE=5_eco_shift $(FLOW_LATE))
+
+$(FLOW_BUILD)/5_eco_setup.stamp: $(FLOW_BUILD)/5_eco_shift.odb $(FLOW_BUILD)/5_eco_shift.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco_shift.odb $(FLOW_BUILD)/5_eco_shift.spef flow/eco_setup.tcl \
+	  flow/routing.tcl flow/eco_route.tcl flow/eco_repair.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/5_eco_setup.odb: $(FLOW_BUILD)/5_eco_setup.stamp
+	$(call flow_openroad,eco_setup,flow/eco_setup.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco_setup.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_eco_setup.odb flow/finish.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	$(call flow_openroad,finish,flow/finish.tcl,$(FLOW_LATE))

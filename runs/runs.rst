@@ -367,3 +367,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - 0
      - 962,855 final (sign-off figure cell_area_um2)
      - `closure <closure.rst>`__
+   * - final-13
+     - 8d41e05, clean clone with an empty HOME
+     - every stage from the RTL to global route, stopped there
+     - -0.020 placed, +0.088 after the tree
+     - -0.02 placed
+     -
+     - 10,240 on the first route, 13,238 on the second
+     -
+     -
+     - `closure <closure.rst>`__: 258 macro read-data registers moved to their pins before the scan chains; reverted in cec055d
+   * - e1b
+     - working copy of cec055d's ECO on final-12's ``5_clock``, 3 threads
+     - ECO and its extraction
+     - -0.296 ECO estimate, -0.238 extracted
+     -
+     - +0.051 ECO estimate (fast)
+     -
+     -
+     -
+     - `closure <closure.rst>`__: the ECO without ``repair_design`` and with setup repair by sizing only (e1, antenna diodes off their nets, stopped on RSZ-0074)
+   * - final-14
+     - cec055d, clone with an empty HOME seeded with final-12's databases
+     - clock-skew stage and the ECO's repair, stopped there
+     - -0.298 after the clock-skew stage, +0.052 ECO estimate
+     - -1.364 after the clock-skew stage, 0 ECO estimate
+     - +0.050 ECO estimate (fast)
+     -
+     -
+     -
+     - `closure <closure.rst>`__: clk_dsp skew 0.923 ns, macro clock pins 0.45 ns below the window
