@@ -36,6 +36,41 @@ if {$hold < 0} {
 unset_case_analysis [get_ports scan_en]
 repair_overloaded_drivers
 set_case_analysis 0 [get_ports scan_en]
+
+# The sign-off's extraction read a frame-buffer capture register at 300.6 fF against 300 fF where the flow's own
+# read it within the limit (run signoff-9, stopped), so a driver of a signal net that loads its pin within 3% of
+# the capacitance limit of 300 fF is given the next drive strength of its cell as well, by a design limit of
+# 0.291 pF that the timer takes where it is the tighter one, lifted again after. Clock nets are left alone: with
+# a buffer at each such driver, a trial on final-15 put buffers into the clock trees and hold fell to -0.672 ns.
+proc upsize_near_limit {limit} {
+  set db [ord::get_db]
+  set sizes {1 2 4 8 16}
+  set upsized 0
+  set_max_capacitance $limit [current_design]
+  foreach inst [electrical_drivers] {
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0} continue
+    foreach larger [lrange $sizes [expr {$index + 1}] end] {
+      set next [$db findMaster $stem$larger]
+      if {$next ne "NULL"} {
+        $inst swapMaster $next
+        incr upsized
+        break
+      }
+    }
+  }
+  set_max_capacitance 1.0 [current_design]
+  puts "Drivers over $limit pF on signal nets: $upsized given a stronger cell"
+}
+upsize_near_limit 0.291
 puts [format "Setup ECO: %d cells and %.0f um2 added; hold WNS %.3f ns; %d slew and %d capacitance violations,\
   %d nets over 8 loads besides antenna diodes" [expr {[llength [$block getInsts]] - $cells_before}] \
   [expr {([rsz::design_area] - $area_before) * 1e12}] \

@@ -97,7 +97,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make pictures` | `runs/layout.png` from the routed database and `runs/placement.png` with each unit in its own colour |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make sims` | clock controller sweep and four-state reset simulation |
-| `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make eco`, `make eco_shift`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
+| `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make eco`, `make eco_shift`, `make eco_setup`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
 | `make stage-timing STAGE=6_final` | timing and clock arrivals of a stage, one session a mode and corner |
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
 | `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
