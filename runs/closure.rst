@@ -7,6 +7,7 @@ The figures after the fix are the flow's own, on the scaled extraction that matc
 The clean-clone run signoff-5 on final-7 ended SIGNOFF FAIL (25 checks pass; crossings and clocks fail; slack and electrical open), and its figures are in the last column where it measured them. Run signoff-6 is a targeted sign-off of final-8 without DRC (``--only lock,design,placement,routing,antenna,parasitics,corners,slack,electrical,clocks,crossings,lvs``).
 The third attempt, commit c4ef7d5, went through a whole clean-clone run: layout final-10, run signoff-7. Its figures are in the last column where they differ, and in the section on it below.
 The fourth attempt, commits 1fde4ad and 24f32c3, ran from the tree stage on final-10's placement: layout final-12, run signoff-8 (section below).
+The fifth attempt, commits 8d41e05 to aae7b43, ran from the clock-skew stage on final-12's routed database: layouts final-15 and final-16, runs signoff-9 (stopped) and signoff-10 (section below).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,7 @@ The fourth attempt, commits 1fde4ad and 24f32c3, ran from the tree stage on fina
      - electrical repair on global routes; repair builds from ``sg13g2_buf_2`` up, with margins of 20% at placement and 30% at global route; overloaded drivers get a stronger cell after routing
      - f592947, c4ef7d5
      - (not present)
-     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path; signoff-7 (final-10): -0.637 ns on 8 endpoints (TNS -1.758 ns), inside Farrow lane 0, no restart path among them; signoff-8 (final-12): -0.694 ns on 15 endpoints (TNS -5.56 ns), the same lane: **open**
+     - signoff-5: -1.439 ns on 70 endpoints (TNS -38.58 ns), from ``dsp_restart``; signoff-6 (final-8): -1.492 ns on 55 endpoints (TNS -27.12 ns), the same path; signoff-7 (final-10): -0.637 ns on 8 endpoints (TNS -1.758 ns), inside Farrow lane 0, no restart path among them; signoff-8 (final-12): -0.694 ns on 15 endpoints (TNS -5.56 ns), the same lane, behind the ECO's blind fanout buffers; signoff-9 (final-15: no ``repair_design`` after routing, macro clock pins to the window's floor, a setup ECO by sizing): +0.025 ns; signoff-10 (final-16): -0.003 ns on one endpoint: **open**
    * - clock-pin slew, typical
      - leaf buffers up to 385 um from their registers
      - leaf buffers move among their registers unless their pins spread over 120 um; gate groups and leaves split at macros
@@ -89,7 +90,13 @@ The fourth attempt, commits 1fde4ad and 24f32c3, ran from the tree stage on fina
      - repair on the scaled parasitics, and on global routes; a buffer at every macro output; overloaded drivers upsized after routing
      - 1ed76a1, f592947, c4ef7d5
      - 13 pins at slow
-     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum; signoff-8 (electrical repair after each hold round, 1fde4ad): 1 capacitance pin (a hold buffer, 310.5 fF) and 2 slew pins (a lane-1 sum, 2.76 ns) at slow, none at typical or fast
+     - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum; signoff-8 (electrical repair after each hold round, 1fde4ad): 1 capacitance pin (a hold buffer, 310.5 fF) and 2 slew pins (a lane-1 sum, 2.76 ns) at slow, none at typical or fast; signoff-9 (a buffer after a driver without a stronger size, repair after the shift ECO): 1 capacitance pin, 300.6 fF; signoff-10 (drivers within 3% of the limit upsized): none
+   * - antenna after the setup ECO
+     - nets that the last ECO routes again after resizing their drivers; its antenna repair stops after two rounds
+     - (none yet: a third round in that stage, tried in a working copy)
+     - aae7b43
+     - (not present)
+     - signoff-9: clean; signoff-10: 2 nets at 245.97 and 205.37 against 200: **open**
    * - mutants, main bench alone
      - the four gating mutants change only when the idle gates open
      - two bench passes compared at the ports
@@ -339,6 +346,84 @@ Own checks of the same ``make signoff`` on final-12, each with its bad case:
    * - hand-off models against flat timing, LEF against database and GDS
      - pass (0 differences over 20 ps; the record in ``runs/handoff.rst`` stays that of final-10, release 1.0); each bad case fails. IR with supply only at TopMetal2 crossings 0.119% / 0.116% at 87.9 mW
 
+Fifth attempt: 8d41e05 to aae7b43 (final-13 to final-16, runs signoff-9 and signoff-10)
+---------------------------------------------------------------------------------------
+
+signoff-8's worst path was read again on final-12's databases, stage by stage (``report_checks`` on ``5_clock``, ``5_eco`` and ``6_final`` with their extractions at maximum RC).
+Before the ECO the same lane-0 path had +0.018 ns; the ECO took it to -0.692 ns.
+The diagnosis of the fourth attempt (placement of the lane's branch-sum registers) was wrong:
+
+* The ECO's ``repair_design`` counted antenna diodes as loads (Liberty's default fanout_load of 1), while the block's limit leaves diodes aside (``signoff help timing``: "IHP: 8, on clocks too; antenna diodes aside").
+  The inverter ``_43625_`` drove five gates and four diodes; the repair put a buffer before eight of its nine loads and left the inverter driving a diode 670 um away.
+* A net that a repair makes on the routed database has no routed wire until the ECO routes it, and the timer takes it without one: the new fan-out net read 20 fF in a copy of the ECO session and 166 fF once routed, so the ECO's estimate of -0.296 ns could not see the loss.
+  The ECO log warns of it (EST-0027, wire load models).
+* The frame-buffer capture paths start with an SRAM read access of 6.96 ns at the slow corner.
+  ``u_frame_buffer.capture[7]``'s register sat 930 um from its ``B_DOUT`` pin, and the macro's ``B_CLK`` came 0.46 ns after the register's clock, behind two ``clk_early_*`` and four ``delaybuf_*`` cells that balance it into the skew window; paths into the macros had at least 0.9 ns of setup slack.
+
+What was tried, in the order run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - final-13 (clean clone of 8d41e05, stopped at global route)
+     - each register that is a macro output's only load (258) moved next to its pin before the scan chains are ordered
+     - placed -0.020 ns as before, but global route overflowed 10,240 times on its first route and 13,238 on its second (final-12: 4); reverted in cec055d
+   * - e1 (final-12's ``5_clock``, working copy, 3 threads)
+     - antenna diodes taken off their nets during the ECO's repairs
+     - ``repair_design`` stopped on RSZ-0074 ("found route to 1 pins, expected 2") after the hold repair; not used
+   * - e1b (final-12's ``5_clock``, working copy, 3 threads)
+     - no ``repair_design`` in the ECO: slew and capacitance by stronger cells, or a buffer at a driver without one; setup by sizing and pin swaps only
+     - ECO estimate -0.296 ns; extracted -0.238 ns (lane 0 ``g_branch[2].partial[35]``), ``capture[7]`` -0.22 ns, where final-12's ECO had left -0.692 ns
+   * - final-14 (clone of cec055d seeded with final-12's databases, stopped in the ECO)
+     - the clock-skew stage also takes delay cells out in front of each macro clock pin while the pin stays above the window's floor
+     - after the clock-skew stage -0.298 ns and an ECO estimate of +0.052 ns, but clk_dsp's skew was 0.923 ns: the frame buffer's macro 0 and 2 ``B_CLK`` pins came 1.16 ns earlier, to 1.893 ns, since a late chain above them was shortened as well; stopped
+   * - final-15 (clone of 9096bd9 seeded with final-12's databases, fast-forwarded to fb298d5 for the setup ECO; run signoff-9)
+     - a macro pin below a shortened chain is left alone, and a cell goes only while the clock reaches its input at or after the floor (7 cells before the event log, frame-buffer macros 1 and 3 and the segment tables); a last setup ECO by sizing on the extraction of the shift ECO's database (``flow/eco_setup.tcl``)
+     - signoff-9 (stopped after 23 checks): slack 57 of 57 and clocks 27 of 27 passed; electrical failed on one pin, ``u_frame_buffer.capture[29]`` Q at 300.6 fF against 300 fF
+   * - final-16 (the same clone fast-forwarded to aae7b43; run signoff-10)
+     - the setup ECO gives each driver of a signal net over 0.291 pF the next size of its cell (15 drivers)
+     - signoff-10: slack 55 of 57 items, setup -0.003 ns on one lane-0 endpoint (``offset_tap[20]`` to ``g_branch[2].partial[35]``); antenna fails on 2 nets (245.97 and 205.37 against 200), both routed again by the setup ECO, whose two antenna rounds left them; electrical and clocks pass
+
+Stages of final-15, setup at the slow corner in func on the flow's extraction (maximum RC) or its estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+   * - clock-skew stage, extracted (7 delay cells removed before macro clock pins, 3 inputs delayed; clk_dsp 2.302 to 2.829 ns, skew 0.528 ns)
+     - -0.298 / -1.454 (final-12: -0.666 / -2.555)
+     - -0.162 (fast)
+   * - ECO, its estimate (33 cells, 644 um\ :sup:`2`; 8 drivers upsized and 3 buffered; no electrical miss, no net over 8 loads besides diodes)
+     - +0.052 / 0
+     - +0.051 (fast)
+   * - ECO, extracted
+     - -0.111 / -0.241 (three lane-0 branch-sum registers)
+     - -0.005 (slow)
+   * - shift ECO, extracted
+     - -0.112 / -0.246
+     - +0.068 (fast)
+   * - setup ECO, its estimate (12 gates resized, 13 pin swaps, 85 um\ :sup:`2`)
+     - +0.186 / 0
+     - +0.068 (fast)
+   * - 6_final, extracted
+     - +0.025 / 0 (``g_branch[2].partial[35]``)
+     - +0.068 (fast); shift +0.076 (fast)
+   * - signoff-9, slow corner, func and capture
+     - +0.025 / 0
+     - met in every mode and corner, worst +0.071 (func fast)
+
+Synthesis, floorplan, placement, tree and routing of final-15 and final-16 are final-12's, and through it final-10's, by their content stamps: no clean clone has built these commits from the RTL.
+signoff-9's sign-off step was stopped once its electrical check had failed, to make room for final-16; its console up to then is `signoff-9.txt <signoff-9.txt>`__, and it wrote no record.
+
+final-16's setup ECO estimated +0.186 ns as final-15's did, then gave 14 drivers a stronger cell for capacitance; their nets were routed again with the rest, and the sign-off read -0.003 ns where final-15 had +0.025 ns.
+Two of the rerouted nets, from frame-buffer macro-input buffers on Metal3, broke the antenna ratio, and the stage's two antenna rounds did not clear them (its report ``eco_setup_antennas.rpt`` lists both).
+Both misses start in the last stage's order of work: the capacitance upsizing comes after the setup repair that was meant to leave a margin, and the antenna rounds stop at two.
+
 What failed or went unchecked
 -----------------------------
 
@@ -354,5 +439,8 @@ What failed or went unchecked
 * final-10's global route ended with an overflow of 4 (Metal3 1, Metal5 3), left to the detailed router, which finished without a marker.
 * The ECO's last hold repair runs after its electrical repair and upsizing, so the hold buffers it adds are checked by nothing before routing: three of them carry signoff-7's capacitance and slew misses. From 1fde4ad each hold round is followed by the electrical repair (signoff-8: 1 capacitance pin at a hold buffer, 310.5 fF, left on the routed wires).
 * Blocking the frame-buffer channel during global placement (final-11, place-k) kept lane 0 out of it but overflowed global route round the segment tables; the blockage is not in the flow.
-* The ECO's setup repair on extracted wires does not hold once its nets are routed again (final-10: -0.361 estimated, -0.641 extracted; final-12: -0.296, -0.692); no second ECO round on the new extraction has been tried.
-* final-12 reuses final-10's synthesis, floorplan and placement through content stamps; no clean clone has run 24f32c3 from the RTL.
+* The ECO's setup repair on extracted wires did not hold once its nets were routed again (final-10: -0.361 estimated, -0.641 extracted; final-12: -0.296, -0.692). The cause was the fanout repair's blind buffers (fifth attempt); with sizing only, final-15's ECO still lost 0.16 ns to the rerouting of its resized cells' nets (+0.052 estimated, -0.111 extracted), which the setup ECO after the shift ECO takes back with a margin of 0.2 ns.
+* final-12, final-14, final-15 and final-16 reuse final-10's synthesis, floorplan and placement, and final-15 and final-16 final-12's tree and routing, through content stamps; no clean clone has run any of their commits from the RTL. The clean clone of 8d41e05 (final-13) stopped at global route.
+* The read-data registers at the macro pins (final-13) were judged by the global-route overflow alone; the congestion map of that run was not read.
+* ``flow/repair.tcl`` still holds ``upsize_overloaded_drivers``, which no stage calls since f9c8d4e; it stays until placement's inputs change, since it is one of them.
+* The frame-buffer capture registers still lie up to 930 um from their macro pins; the macro clock pins' earlier arrival, not placement, closed their paths.

@@ -397,3 +397,23 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `closure <closure.rst>`__: clk_dsp skew 0.923 ns, macro clock pins 0.45 ns below the window
+   * - final-15
+     - 9096bd9 and fb298d5's setup ECO, clone with an empty HOME seeded with final-12's databases (run signoff-9)
+     - every stage from the clock-skew stage on; setup ECO
+     - -0.298 after the clock-skew stage, -0.111 after the ECO (extracted), +0.025 after the setup ECO (extracted), +0.025 in signoff-9
+     - -1.454 after the clock-skew stage, -0.241 after the ECO, 0 final, 0 in signoff-9
+     - +0.071 in signoff-9
+     - 4 (final-12's routing)
+     - 0
+     -
+     - `closure <closure.rst>`__: signoff-9 stopped after its electrical check (1 capacitance pin, 300.6 fF)
+   * - final-16
+     - aae7b43, final-15's clone fast-forwarded, setup ECO built again (run signoff-10)
+     - setup ECO, finish, GDS
+     - +0.186 setup ECO estimate, -0.003 in signoff-10
+     - -0.003 in signoff-10 (1 endpoint)
+     - +0.071 in signoff-10
+     - 4 (final-12's routing)
+     - 0
+     -
+     - `closure <closure.rst>`__: antenna 2 nets in signoff-10

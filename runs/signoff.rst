@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Six whole runs of ``make signoff`` have reached a verdict.
-Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff`` (below).
+Six whole runs of ``make signoff`` have reached a verdict, and signoff-10 ran the same steps side by side.
+Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff``, and in signoff-9 and signoff-10 beside the hand-off and own checks (below).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,18 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - final-12 (`closure <closure.rst>`__, fourth attempt)
      - SIGNOFF FAIL: clocks (only the pending row ``drfe:clocks``, under which nothing failed; removed, and ``--only clocks`` then passed 27 of 27 items); slack and electrical open
 
-``runs/signoff.csv`` holds the figures recorded by signoff-8, and `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+   * - signoff-9
+     - fb298d5 (final-15: 9096bd9's stages and fb298d5's setup ECO)
+     - clone with an empty HOME whose ``build/flow`` was seeded with final-12's databases; ``make build/flow/6_final.gds THREADS=12`` at 9096bd9, then fast-forwarded to fb298d5 and made again, then ``signoff run signoff/drfe.toml -j 10 --record`` beside ``make handoff`` and the own checks
+     - final-15 (`closure <closure.rst>`__, fifth attempt)
+     - stopped after 23 checks, once electrical had failed on one pin (300.6 fF against 300 fF); slack 57 of 57 and clocks 27 of 27 had passed; no record (`console <signoff-9.txt>`__)
+   * - signoff-10
+     - aae7b43
+     - signoff-9's clone fast-forwarded to aae7b43; ``make build/flow/6_final.gds THREADS=12`` (setup ECO, finish, GDS), then ``signoff run signoff/drfe.toml -j 11 --record`` beside ``make handoff`` and the own checks with their bad cases
+     - final-16
+     - SIGNOFF FAIL: slack (setup -0.003 ns on one endpoint) and antenna (2 nets); electrical and clocks pass
+
+signoff-10's sign-off step was still in DRC when this was written, after its other checks had reported as above; ``runs/signoff.csv`` still holds signoff-8's figures, and `signoff-9.txt <signoff-9.txt>`__ (stopped) holds signoff-9's console up to its stop. As before, and `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
 signoff-8's sign-off step took about an hour, most of it in DRC (3,519 s), on 12 cores; the stages from the tree on took 2 hours 20 minutes on 12 threads (8,433 s by the stage times).
 signoff-7's sign-off step took 72 minutes, 71 of them in DRC (4,274 s), on 10 cores beside the own checks of the same clone; the flow took about three hours on 4 threads to placement and 12 after it.
 signoff-5's checks and figures against their causes are in `closure <closure.rst>`__; the sign-off part took 56 minutes of DRC (3,365 s) in a run of about four hours from the clone, on a machine shared with two other layout runs.
@@ -99,6 +110,43 @@ Checks
      - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
 The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
+
+Timing of signoff-10
+--------------------
+
+Worst slack in ns (final-16, aae7b43), TNS in brackets where setup misses; signoff-9 (final-15) read the same within 5 ps, except setup at slow: +0.025 in func and capture, +18.509 in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - -0.003 (1 endpoint, TNS -0.003)
+     - +2.758
+     - +3.159
+     - +0.210
+     - +0.160
+     - +0.071
+   * - shift
+     - +18.501
+     - +20.214
+     - +21.195
+     - +0.189
+     - +0.138
+     - +0.076
+   * - capture
+     - -0.003 (1 endpoint, TNS -0.003)
+     - +2.758
+     - +3.159
+     - +0.210
+     - +0.160
+     - +0.071
 
 Timing of signoff-8
 -------------------
