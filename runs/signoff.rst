@@ -57,9 +57,10 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - aae7b43
      - signoff-9's clone fast-forwarded to aae7b43; ``make build/flow/6_final.gds THREADS=12`` (setup ECO, finish, GDS), then ``signoff run signoff/drfe.toml -j 11 --record`` beside ``make handoff`` and the own checks with their bad cases
      - final-16
-     - SIGNOFF FAIL: slack (setup -0.003 ns on one endpoint) and antenna (2 nets); electrical and clocks pass
+     - SIGNOFF FAIL, 27 checks pass (DRC in 3,849 s, LVS 12 of 12, electrical 28 of 28, clocks 27 of 27, mutants, power 73.4 mW, IR 0.088%): slack (setup -0.003 ns on one endpoint) and antenna (2 nets) fail (`console <signoff-10.txt>`__)
 
-signoff-10's sign-off step was still in DRC when this was written, after its other checks had reported as above; ``runs/signoff.csv`` still holds signoff-8's figures, and `signoff-9.txt <signoff-9.txt>`__ (stopped) holds signoff-9's console up to its stop. As before, and `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-10, and `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped) and the following hold the console output of each, less the notes.
+signoff-10's sign-off step took 64 minutes, most of it in DRC (3,849 s, clean, density not checked), on 11 cores beside the own checks; SIGNOFF FAIL with 27 checks passing and antenna and slack failing. As before, and `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ the console output of each, less the notes.
 signoff-8's sign-off step took about an hour, most of it in DRC (3,519 s), on 12 cores; the stages from the tree on took 2 hours 20 minutes on 12 threads (8,433 s by the stage times).
 signoff-7's sign-off step took 72 minutes, 71 of them in DRC (4,274 s), on 10 cores beside the own checks of the same clone; the flow took about three hours on 4 threads to placement and 12 after it.
 signoff-5's checks and figures against their causes are in `closure <closure.rst>`__; the sign-off part took 56 minutes of DRC (3,365 s) in a run of about four hours from the clone, on a machine shared with two other layout runs.

@@ -25,18 +25,18 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layo
 
 ## Targets and results
 
-Figures are from run signoff-8 (commit 24f32c3, layout final-12) and the own checks of its `make signoff`, unless a row names another run.
+Figures are from run signoff-10 (commit aae7b43, layout final-16) and the own checks run beside it on the same database, unless a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-8 |
-| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-8 |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-8 |
-| bench runs passing on both netlists from four starts | all | 12 of 12 on each | gatesim, signoff-8 |
-| RTL lines and branches covered | at least 90% each | 99.5% and 98.5% | signoff-8 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; 25 / 17 by the main bench alone (83.3% and 85.0%), which binds at a release: **miss** ([runs/mutants.rst](runs/mutants.rst)) | signoff-8 |
-| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,794 | signoff-8 |
-| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.09% | signoff-8 (goals), floorplan check |
+| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-10 |
+| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-10 |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-10 |
+| bench runs passing on both netlists from four starts | all | 12 of 12 on each | gatesim, signoff-10 |
+| RTL lines and branches covered | at least 90% each | 99.5% and 98.5% | signoff-10 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; 25 / 17 by the main bench alone (83.3% and 85.0%), which binds at a release: **miss** ([runs/mutants.rst](runs/mutants.rst)) | signoff-10 |
+| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,794 | signoff-10 |
+| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.09% | signoff-10 (goals), floorplan check |
 | global route overflow | 0 | 4 (Metal3 2, Metal5 2) after the global-route stage's second route, left to the detailed router, which finished with no marker: **miss** at global route | final-12 at 24f32c3 |
 | placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | -0.020 ns (one endpoint); +0.088 ns after the tree's repair | final-10 at c4ef7d5 (the placement of final-12) |
 | setup WNS after routing, flow's extraction at maximum RC, func | 0 | -0.298 ns after the clock-skew stage, -0.111 ns after the ECO, +0.025 ns after the setup ECO | final-15 at 9096bd9 and fb298d5 |
@@ -47,15 +47,15 @@ Figures are from run signoff-8 (commit 24f32c3, layout final-12) and the own che
 | clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.076 / 0.175 / 0.155 ns | clock-check on final-16 beside signoff-10 |
 | clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.210 ns against 0.595 ns at slow; no pin over 150 ps at typical (clocks 27 of 27 items) | clock-check and signoff-10 |
 | slew, capacitance and fanout | Liberty and SDC limits | no miss at any corner (28 of 28 items); signoff-9 (final-15): 1 capacitance pin at slow, 300.6 fF against 300 fF | signoff-10 |
-| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in the `make signoff` of signoff-8 (RTL of 24f32c3, unchanged since c4ef7d5) |
-| idle standard-cell power | at most 15% of full load | 6.9% (5.90 mW against 86.0 mW, typical corner) | idle-power on final-12 in signoff-8 |
-| power, sign-off workload | (reported) | 73.7 mW | signoff-8 |
-| static IR drop per rail | at most 3% | 0.088% (1.06 mV) with every TopMetal1 strap fed; 0.119% with supply only at assumed TopMetal2 crossings | signoff-8; ir-crossings on final-12 |
-| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-8 |
-| antenna, routing (opens, shorts, router markers) | clean | 2 nets over the ratio (245.97 and 205.37 against 200): **open**; signoff-9: clean / ROUTING | signoff-10 |
-| scan shift through 16 chains on the final netlist | pass | pass (6,436 registers, 125 to 424 a chain) | scan-shift on final-12 in signoff-8 |
-| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-12 in signoff-8 |
-| crossings, structure | listed, clean | pass | signoff-8 |
+| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` beside signoff-10 (RTL unchanged since c4ef7d5) |
+| idle standard-cell power | at most 15% of full load | 6.8% (5.85 mW against 85.67 mW, typical corner) | idle-power on final-16 beside signoff-10 |
+| power, sign-off workload | (reported) | 73.4 mW | signoff-10 |
+| static IR drop per rail | at most 3% | 0.088% (1.06 mV) with every TopMetal1 strap fed; 0.119% with supply only at assumed TopMetal2 crossings | signoff-10; ir-crossings on final-12 |
+| DRC / LVS | clean | clean (main and extra rules, density not checked) / clean (12 of 12) | signoff-10 |
+| antenna, routing (opens, shorts, router markers) | clean | 2 nets over the ratio (245.97 and 205.37 against 200): **open** (signoff-9: clean) / clean | signoff-10 |
+| scan shift through 16 chains on the final netlist | pass | pass (6,436 registers, 125 to 424 a chain) | scan-shift on final-16 beside signoff-10 |
+| TopMetal2 spacing | no violation | no TopMetal2 shape | topmetal2-check on final-16 beside signoff-10 |
+| crossings, structure | listed, clean | pass | signoff-10 |
 | hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass ([runs/handoff.rst](runs/handoff.rst), final-10, release 1.0); pass; final-12: pass, pass | handoff checks on final-10 in signoff-7 and on final-12 in signoff-8 |
 
 ## What is closed and what is open
