@@ -93,7 +93,7 @@ The fifth attempt, commits 8d41e05 to aae7b43, ran from the clock-skew stage on 
      - signoff-5: 37 at slow, 17 at typical, 6 at fast, frame-buffer ``B_DOUT`` up to 416 fF against 64 fF; 22 slew pins at slow, worst 6.93 ns at the capture multiplexer. signoff-6 (final-8): 20 at slow and 5 at typical, no macro pin among them (worst ``fanout23811`` 434 fF, a ``sample_window`` register 360 fF); 17 slew pins at slow, worst 2.93 ns; signoff-7 (final-10): 4 capacitance and 23 slew pins at slow, 3 capacitance at typical and fast, all behind three hold buffers of the ECO's last hold repair and one lane-0 sum; signoff-8 (electrical repair after each hold round, 1fde4ad): 1 capacitance pin (a hold buffer, 310.5 fF) and 2 slew pins (a lane-1 sum, 2.76 ns) at slow, none at typical or fast; signoff-9 (a buffer after a driver without a stronger size, repair after the shift ECO): 1 capacitance pin, 300.6 fF; signoff-10 (drivers within 3% of the limit upsized): none
    * - antenna after the setup ECO
      - nets that the last ECO routes again after resizing their drivers; its antenna repair stops after two rounds
-     - (none yet: a third round in that stage, tried in a working copy)
+     - (none yet: the capacitance upsizing before the setup repair and further antenna rounds in that stage are the next step, not run to a sign-off)
      - aae7b43
      - (not present)
      - signoff-9: clean; signoff-10: 2 nets at 245.97 and 205.37 against 200: **open**
@@ -442,5 +442,6 @@ What failed or went unchecked
 * The ECO's setup repair on extracted wires did not hold once its nets were routed again (final-10: -0.361 estimated, -0.641 extracted; final-12: -0.296, -0.692). The cause was the fanout repair's blind buffers (fifth attempt); with sizing only, final-15's ECO still lost 0.16 ns to the rerouting of its resized cells' nets (+0.052 estimated, -0.111 extracted), which the setup ECO after the shift ECO takes back with a margin of 0.2 ns.
 * final-12, final-14, final-15 and final-16 reuse final-10's synthesis, floorplan and placement, and final-15 and final-16 final-12's tree and routing, through content stamps; no clean clone has run any of their commits from the RTL. The clean clone of 8d41e05 (final-13) stopped at global route.
 * The read-data registers at the macro pins (final-13) were judged by the global-route overflow alone; the congestion map of that run was not read.
+* The own hand-off read-back checks (models against flat timing, LEF) and ``make ir-crossings`` were still running on final-16 when signoff-10 was recorded; their figures in the README stay final-12's.
 * ``flow/repair.tcl`` still holds ``upsize_overloaded_drivers``, which no stage calls since f9c8d4e; it stays until placement's inputs change, since it is one of them.
 * The frame-buffer capture registers still lie up to 930 um from their macro pins; the macro clock pins' earlier arrival, not placement, closed their paths.

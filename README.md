@@ -68,7 +68,7 @@ Closed:
 - `make signoff` from a clean clone (signoff-2, signoff-5, signoff-7) builds every stage from the RTL and reaches a verdict; signoff-8 rebuilt every stage from the tree on in a clone seeded with final-10's databases.
 - Hold in every mode and corner, LVS, DRC, routing, grid, macros, placement, power, IR drop, equivalence, crossings, structure, the SDC checks, the port budgets and the die goal passed in signoff-7 and signoff-8 (26 checks each); signoff-10: see [runs/signoff.rst](runs/signoff.rst).
 - Electrical (slew, capacitance and fanout at every corner) and clocks (27 of 27 items) pass in signoff-10.
-- Own checks passing on final-10 in the `make signoff` of signoff-7, and again on final-12 in that of signoff-8: clock tree at the corners' parasitics (18 of 18 lines), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench, hand-off model and LEF read-back; each fails on its bad case in `tests/cases/`.
+- Own checks passing on final-10 in the `make signoff` of signoff-7, again on final-12 in that of signoff-8, and on final-16 beside signoff-10 (clock tree, idle power, scan shift, TopMetal2, floorplan and scan, clock controller, four-state reset, gating bench; the hand-off read-back was still running when it was recorded): clock tree at the corners' parasitics (18 of 18 lines), scan shift, idle power ratio, TopMetal2 spacing, floorplan and scan, clock controller and four-state reset simulations, gating bench, hand-off model and LEF read-back; each fails on its bad case in `tests/cases/`.
 - Register clock-pin slew at the typical corner: no pin over 150 ps in signoff-8 (leaf buffers split at macros); the clocks check passes 27 of 27 items on final-12 once the stale pending row is removed (`signoff run signoff/drfe.toml --only clocks` at 697f1f3).
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
