@@ -50,6 +50,8 @@ module drfe_timetag (
   logic [16:0]            expected_frame;
   logic [INDEX_WIDTH-1:0] jump;
   logic                   jump_set;
+  logic                   spare_fill;        // fill numbered 117,187 since the last delivery
+  logic                   fill_many;         // 4,608 fills or more since the last header
   logic                   outcome_deliver;   // first header, rule 1 or 2
   logic                   outcome_rebase;    // rule 2
   logic                   outcome_late;      // rule 3
@@ -107,26 +109,32 @@ module drfe_timetag (
   logic                   taken_fill;
   logic [TIMER_WIDTH-1:0] remaining;
   logic [5:0]             fill_phase;  // 7 n mod 64
+  logic [12:0]            fill_count;
   logic                   fill_carry;
   logic                   timer_start;
 
   assign fill_due = remaining[TIMER_WIDTH-1];
   assign fill_carry = fill_phase > 6'd56;
+  assign fill_many = fill_count[12] && fill_count[9];
   assign timer_start = apply && !taken_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
       fill_phase <= '0;
+      fill_count <= '0;
     end else if (restart) begin
       remaining <= '0;
       fill_phase <= '0;
+      fill_count <= '0;
     end else if (timer_start) begin
       remaining <= FIRST_FILL_WAIT;
       fill_phase <= 6'd7;
+      fill_count <= '0;
     end else if (take_fill) begin
       remaining <= remaining + FRAME_TIME - TIMER_WIDTH'(1) + TIMER_WIDTH'(fill_carry);
       fill_phase <= fill_phase + 6'd7;
+      fill_count <= fill_count + 13'(!fill_many);
     end else if (remaining != TIMER_FLOOR) begin
       remaining <= remaining - TIMER_WIDTH'(1);
     end
@@ -232,7 +240,9 @@ module drfe_timetag (
   assign jump_one = jump_low_one && jump_high_zero;
   assign jump_two = jump_low_two && jump_high_zero;
   assign rule_first = !expected_set;
-  assign rule_next = step_zero || (step_one && frame_small);
+  // A fill numbered 117,187 holds an index that a second of 117,187 frames lacks, and leaves E one behind.
+  // After 4,608 fills a lagging fill timer can leave E one behind as well, so d = 1 then falls to rule 4.
+  assign rule_next = step_zero || (step_one && (frame_small || (spare_fill && !fill_many)));
   assign rule_jump = jump_set && (jump_one || (jump_two && frame_small));
   assign rule_late = step_late;
 
@@ -274,6 +284,7 @@ module drfe_timetag (
       expected_frame <= '0;
       jump <= '0;
       jump_set <= 1'b0;
+      spare_fill <= 1'b0;
       handover_frame <= '0;
     end else if (restart) begin
       expected <= '0;
@@ -282,6 +293,7 @@ module drfe_timetag (
       expected_frame <= '0;
       jump <= '0;
       jump_set <= 1'b0;
+      spare_fill <= 1'b0;
       handover_frame <= '0;
     end else begin
       advance_carry <= apply && advance && advance_low[LOW_WIDTH];
@@ -301,6 +313,11 @@ module drfe_timetag (
         jump_set <= 1'b1;
       end else if (apply && advance) begin
         jump_set <= 1'b0;
+      end
+      if (apply && outcome_deliver) begin
+        spare_fill <= 1'b0;
+      end else if (apply && taken_fill && (taken_frame == LAST_FRAME)) begin
+        spare_fill <= 1'b1;
       end
     end
   end
