@@ -350,46 +350,80 @@ proc balance_clock_skew {block clocks} {
 # clk_dsp's. The tree stage matched them on placement estimates, and routing left clk_cfg 0.254 ns late in run
 # signoff-3. With the extracted wires loaded, delay cells at clk_cfg's port are taken out while it is more than
 # 0.1 ns late, the longest that still fits first, or buffers added while it is more than 0.1 ns early. clk_dsp's
-# mean is taken as it will be after the skew edits above. The port's delay cells lie on the func path only: in
-# shift and capture clk_cfg's registers take scan_clk through the scan mux.
+# mean is taken as it will be after the skew edits above.
+# The port's delay cells lie on the func path only, and in shift and capture clk_cfg's registers take scan_clk
+# through the scan mux behind a delay chain of their own. Trimming the port alone left the scan path 0.4 ns late
+# in run final-19 (gaps of 0.361 and 0.440 ns in shift and capture). The scan chain is trimmed to the tree
+# stage's rule: clk_cfg's scan input arrives as late as its clock input, less half of clk_dsp's scan lead. A
+# probe clock on scan_clk times the scan inputs here, since the functional constraints leave them untimed.
+proc trim_delay_chain {block pattern clock excess} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set delay [expr {[skew_pin_time [$inst getName]/X $clock] - [skew_pin_time [$inst getName]/A $clock]}]
+    lappend cells [list [$inst getName] $delay]
+  }
+  set trimmed 0.0
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    if {$excess - $trimmed <= 0.1} break
+    lassign $entry name delay
+    if {$excess - $trimmed - $delay < -0.05} continue
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [loads_of $output] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set trimmed [expr {$trimmed + $delay}]
+  }
+  return $trimmed
+}
+
+proc add_delay_buffers {block net name shortfall} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[lindex [loads_of $net] 0] getInst] getLocation] x y
+  set count [expr {max(0, int(ceil(($shortfall - 0.1) / 0.12)))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    add_buffer $block $net [loads_of $net] $name$step [expr {double($x) / $dbu + 6 * $step}] \
+      [expr {double($y) / $dbu}] sg13g2_buf_2
+  }
+  return $count
+}
+
 proc trim_clk_cfg {block dsp_mean cfg_mean} {
+  set dsp_mux u_dsp_root.g_fast.u_scan_mux.u_cell
+  set cfg_mux u_cfg_root.g_config.u_scan_mux.u_cell
+  create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+  sta::worst_slack_cmd max
+  set dsp_lead [expr {[skew_pin_time $dsp_mux/A0 clk_dsp] - [skew_pin_time $dsp_mux/A1 scan_probe]}]
+  set clock_input [skew_pin_time $cfg_mux/A0 clk_cfg]
+  set scan_input [skew_pin_time $cfg_mux/A1 scan_probe]
+
   set late [expr {$cfg_mean - $dsp_mean}]
-  set removed 0
+  set removed 0.0
   set added 0
   if {$late > 0.1} {
-    set cells {}
-    foreach inst [$block getInsts] {
-      if {![string match clk_cfg_delay* [$inst getName]]} continue
-      set delay [expr {[skew_pin_time [$inst getName]/X clk_cfg] - [skew_pin_time [$inst getName]/A clk_cfg]}]
-      lappend cells [list [$inst getName] $delay]
-    }
-    set excess $late
-    foreach entry [lsort -real -decreasing -index 1 $cells] {
-      lassign $entry name delay
-      if {$excess - $delay < -0.05} continue
-      set inst [$block findInst $name]
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      foreach iterm [loads_of $output] {
-        $iterm disconnect
-        $iterm connect $input
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      set excess [expr {$excess - $delay}]
-      incr removed
-      if {$excess <= 0.1} break
-    }
+    set removed [trim_delay_chain $block clk_cfg_delay* clk_cfg $late]
   } elseif {$late < -0.1} {
-    set port_net [[$block findBTerm clk_cfg] getNet]
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [[[lindex [loads_of $port_net] 0] getInst] getLocation] x y
-    for {set step 1} {$step <= int(ceil((-$late - 0.1) / 0.12))} {incr step} {
-      incr added
-      add_buffer $block $port_net [loads_of $port_net] clk_cfg_trim$added [expr {double($x) / $dbu + 6 * $step}] \
-        [expr {double($y) / $dbu}] sg13g2_buf_2
-    }
+    set added [add_delay_buffers $block [[$block findBTerm clk_cfg] getNet] clk_cfg_trim [expr {-$late}]]
   }
-  puts [format "CLK_CFG: %.3f ns after clk_dsp's mean to come, %d delay cells removed, %d buffers added" $late \
-    $removed $added]
+  set clock_input [expr {$clock_input - $removed + 0.12 * $added}]
+
+  set scan_late [expr {$scan_input - ($clock_input - $dsp_lead / 2)}]
+  set scan_removed 0.0
+  set scan_added 0
+  if {$scan_late > 0.1} {
+    set scan_removed [trim_delay_chain $block clk_cfg_scan_delay* scan_probe $scan_late]
+  } elseif {$scan_late < -0.1} {
+    set scan_added [add_delay_buffers $block [[[$block findInst $cfg_mux] findITerm A1] getNet] clk_cfg_scan_trim \
+      [expr {-$scan_late}]]
+  }
+  delete_clock [get_clocks scan_probe]
+  puts [format "CLK_CFG: %.3f ns after clk_dsp's mean to come, %.3f ns of delay cells removed, %d buffers added" \
+    $late $removed $added]
+  puts [format "CLK_CFG scan input: %.3f ns late against its clock input, %.3f ns of delay cells removed,\
+    %d buffers added; clk_dsp scan input leads by %.3f ns" $scan_late $scan_removed $scan_added $dsp_lead]
 }
