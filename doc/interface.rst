@@ -270,7 +270,7 @@ A longer gap costs the first frame after it, which is dropped as corrupt, and fr
 A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame.
 In a second of 117,187 frames that fill stands in for frame 0 of the next second and leaves ``E`` one behind the stream, so rule 1 then takes ``d = 1`` whatever the frame number.
 A fill timer that lags by a whole frame leaves ``E`` one behind as well, and that header must fall to rule 4 so that the stream keeps its time.
-A lag needs more than about 4,680 missing frames, so rule 1's third case ends at 4,608 fills.
+Such a lag needs a dropout of more than about 4,750 frames at the fast extreme, so rule 1's third case ends at 4,608 fills, which leaves room for crossing jitter and for a header that comes early.
 A dropout of fewer than 4,608 frames across the end of a second of either length therefore costs only the missing frames, and a longer one across the end of a second of 117,187 frames costs the first frame after it.
 
 Event log

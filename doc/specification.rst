@@ -589,6 +589,8 @@ The last fill must be due before the next real header reaches the queue, since a
 At the fast extreme that holds while 16 + 7 ``n``/64 < 1,024 - 0.1 (``n`` + 1), which is for dropouts of up to 4,750 frames (40.5 ms).
 The lag is then at most about 1,010 cycles, within the buffer's 1,040.
 After a longer dropout the header comes first and finds one frame still unfilled, so that frame is dropped as corrupt (rule 4) and the next is re-based (rule 2).
+That header has ``d = 1``, as does the first header after a fill numbered 117,187 in a second of 117,187 frames, so rule 1 takes the second kind only after fewer than 4,608 fills, which no lag leaves.
+A dropout of 4,608 frames or more across the end of a second of 117,187 frames therefore costs the first frame after it at either extreme.
 From about 4,900 frames the lag also passes the buffer's slack, and frames after the dropout overflow until it has been given back.
 The slope of 7/64 cycle per frame lies just above the drift of 0.1 cycle per frame, which keeps the margin at the slow extreme and leaves the most room at the fast one.
 The fills of one dropout do not accumulate lag, because each is timed from the take of the last received header and not from the fill before it.
