@@ -17,7 +17,7 @@ OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_STRICT, OP_RESET, OP_PPS, OP_PPS_CHECK = 1, 
 OP_LOG_CHECK, OP_PAIR_COUNT, OP_LOG_SWEEP, OP_RECORD_BIT, OP_RECORD_SEGMENT = 8, 9, 10, 11, 12
 OP_CHECK_STEP, OP_CHECK_ONE, OP_FIGURE_RATE, OP_FIGURE_LOOP, OP_ACCESS_RESET, OP_NOTE = 13, 14, 15, 16, 17, 18
 OP_READ_EITHER, OP_RECORD_BELOW, OP_BOTH, OP_TEST_MODE = 19, 20, 21, 22
-OP_RESET_PRESENTED, OP_PASS_COUNTS = 23, 24
+OP_RESET_PRESENTED, OP_PASS_COUNTS, OP_LOG_EXPECT = 23, 24, 25
 OP_END = 0xFF
 
 # ADC OPCODES
@@ -417,6 +417,14 @@ class Builder:
             return expected.nominal.log.index(item)
 
         self.op(OP_LOG_CHECK, count_of, index_of, first & 255, cost=cost)
+
+    def expect_log(self, first, entries):
+        """Read log entries from first on (a number, or a function of the model's results that gives the entry's
+        place) and compare each with a frame number and a set of flags (fill, late, corrupt, loss) given here."""
+        names = ("fill", "late", "corrupt", "loss")
+        words = [number & 0x1FFFF | sum(1 << (28 + k) for k, name in enumerate(names) if name in flags)
+                 for number, flags in entries]
+        self.op(OP_LOG_EXPECT, first, len(words), *words, cost=3 * ACCESS_CYCLES * len(words))
 
     def pass_counts(self, pass_number):
         """Read LOG_COUNT, FRAME_COUNT and ERROR_COUNT of a pass that has ended."""

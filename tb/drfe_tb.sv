@@ -44,6 +44,7 @@ module drfe_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h16;
   localparam logic [7:0] OP_RESET_PRESENTED = 8'h17;
   localparam logic [7:0] OP_PASS_COUNTS = 8'h18;
+  localparam logic [7:0] OP_LOG_EXPECT = 8'h19;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // REGISTER MAP
@@ -802,6 +803,35 @@ module drfe_tb;
     end
   endtask
 
+  // Log entries against frame numbers and flags that the scenario derives from the interface rules,
+  // not from the model.
+  task automatic do_log_expect(input int first);
+    int count;
+    logic [31:0] want;
+    logic [31:0] low;
+    logic [31:0] high;
+    count = int'(cfg_data());
+    for (int n = first; n < first + count; n++) begin
+      want = cfg_data();
+      write_checked(REG_LOG_ADDR, 32'(n & 255), OKAY, 1'b0);
+      read_checked(REG_LOG_DATA_LO, low, 0, 0, OKAY, 1'b0, 1'b0);
+      read_checked(REG_LOG_DATA_HI, high, 0, 0, OKAY, 1'b0, 1'b0);
+      if (low[16:0] != want[16:0] || high[31:28] != want[31:28])
+        fail($sformatf("log entry %0d: frame %0d, %s; the interface gives frame %0d, %s", n, low[16:0],
+                       flag_text(high[31:28]), want[16:0], flag_text(want[31:28])));
+    end
+  endtask
+
+  function automatic string flag_text(input logic [3:0] flags);
+    string text;
+    text = "";
+    if (flags[0]) text = {text, " fill"};
+    if (flags[1]) text = {text, " late"};
+    if (flags[2]) text = {text, " corrupt"};
+    if (flags[3]) text = {text, " loss-before"};
+    return text == "" ? "no flag" : {"flags", text};
+  endfunction
+
   function automatic logic entry_matches(input logic [63:0] entry, input logic [63:0] want);
     logic [63:0] fields;
     int difference;
@@ -1416,6 +1446,7 @@ module drfe_tb;
         OP_TEST_MODE: do_test_mode(int'(argument[7:0]));
         OP_RESET_PRESENTED: do_reset_presented(argument);
         OP_PASS_COUNTS: do_pass_counts(int'(argument));
+        OP_LOG_EXPECT: do_log_expect(int'(argument));
         OP_END: begin
           if (test == "idle") run_repeated_passes();
           finish_run();
