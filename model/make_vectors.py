@@ -201,10 +201,12 @@ def main():
         expected = Expected(builder, end_cycle)
         for check in builder.checks:
             check(expected)
+        dropouts, crossing = scenarios.dropouts_lose_nothing(expected)
         write_run(builder, expected, args.out)
         pairs = sum(len(p) for _, p, _ in expected.segments)
         print(f"{name}: {len(expected.segments)} output segments, {pairs} pairs, "
-              f"{len(expected.nominal.log)} log entries, {end_cycle} cycles")
+              f"{len(expected.nominal.log)} log entries, {end_cycle} cycles, "
+              f"{dropouts} dropouts ({crossing} across a second's end) lose no frame")
 
 
 if __name__ == "__main__":

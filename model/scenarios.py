@@ -11,6 +11,8 @@ from drfe_model import (ID_VALUE, PAYLOAD_WORDS, STRIDE, UNDELIVERED_PAIRS, Gene
 
 MIN_RESET_PS = 267000
 FRAME = 1024
+LAST_NUMBER = 117187       # a fill after this number takes 0
+FILL_BOUND = 4608          # fills since the last header below which a dropout costs no frame
 
 
 def frames_in_second(seconds):
@@ -313,16 +315,39 @@ def long_table(pairs, seed):
     return segments + [(0,)]
 
 
-def missing_pass(b, pass_number, pattern, tail, seed):
+def planned_units(seconds, number, pattern, tail):
+    """Kind and frame number of each unit that the interface gives for a clean stream with frames missing.
+
+    The first frame is sent before the pass starts and the next one is hunted, so the units begin with the
+    frame after that. A fill takes one more than the number of the unit before it, and 0 after 117,187.
+    """
+    source = FrameSource(seed=1, seconds=seconds, number=number)
+    groups = [(True, 1)] + [(index % 2 == 0, count) for index, count in enumerate(pattern)] + [(True, tail)]
+    slots = []
+    for received, count in groups:
+        for _ in range(count):
+            slots.append((received, source.number))
+            source.advance()
+    units = []
+    for received, number in slots[2:]:
+        if not received:
+            number = 0 if units[-1][1] == LAST_NUMBER else units[-1][1] + 1
+        units.append(("frame" if received else "fill", number))
+    return units
+
+
+def missing_pass(b, pass_number, pattern, tail, seed, seconds=None):
     """pattern: received and missing frame counts alternating, received first."""
     received = sum(pattern[0::2]) + tail
     missing = sum(pattern[1::2])
     units = received - 1 + missing
+    seconds = 2000 + seed if seconds is None else seconds
+    plan = planned_units(seconds, 117180, pattern, tail)
     b.load_segments(long_table(units * PAYLOAD_WORDS - 600, seed))
     b.write(LOOP_GAIN, 8 | 1 << 8)
     start = b.cursor + 300
     b.arm(start)
-    source = FrameSource(seed=seed, seconds=2000 + seed, number=117180)
+    source = FrameSource(seed=seed, seconds=seconds, number=117180)
     b.adc_wait(start - 900)
     send_frames(b, source, 1)
     for index, count in enumerate(pattern):
@@ -345,23 +370,49 @@ def missing_pass(b, pass_number, pattern, tail, seed):
     else:
         b.check_log(pass_number, 0, None, planned=units)
 
-    def exact_fills(expected):
+    # SPECIFICATION CHECKS
+    # These values come from the plan alone, so they hold the RTL to the interface even where the model errs.
+    b.read(LOG_COUNT, units)
+    b.read(FRAME_COUNT, missing)
+    b.read(ERROR_COUNT, 0)
+    around = set()
+    for n, (kind, _) in enumerate(plan):
+        if kind == "fill":
+            around.update((n - 1, n, n + 1))
+    first = units - 256
+    window = sorted(n for n in around if first <= n < units)
+    for n in window:
+        if n - 1 not in window:
+            block = [n]
+            while block[-1] + 1 in window:
+                block.append(block[-1] + 1)
+            b.expect_log(n, [(plan[k][1], {plan[k][0]} & {"fill"}) for k in block])
+
+    def as_planned(expected):
         log = [unit for p, _, _, unit in expected.nominal.log if p == pass_number]
-        fills = [unit for unit in log if unit.kind == "fill"]
-        frames = [unit for unit in log if unit.kind == "frame"]
-        if len(fills) != missing or any(unit.flags["loss"] for unit in frames):
-            expected.fail(f"pass {pass_number}: {len(fills)} fills for {missing} missing frames")
-        if len(frames) < received - 2:
-            expected.fail(f"pass {pass_number}: {len(frames)} frames delivered of {received - 1}")
-    b.checks.append(exact_fills)
+        got = [(unit.kind, unit.number) for unit in log]
+        flagged = [n for n, unit in enumerate(log) if any(unit.flags[name] for name in ("late", "corrupt", "loss"))]
+        if got != plan:
+            n = next((n for n, (a, c) in enumerate(zip(got, plan)) if a != c), min(len(got), len(plan)))
+            expected.fail(f"pass {pass_number}: unit {n} is {got[n:n + 2]}, the interface gives {plan[n:n + 2]} "
+                          f"({len(got)} units, {len(plan)} planned)")
+        if flagged:
+            expected.fail(f"pass {pass_number}: unit {flagged[0]} is flagged {log[flagged[0]].flags}")
+    b.checks.append(as_planned)
 
 
 def missing_frames():
     b = Builder("missing_frames", adc_period_ps=8332, adc_phase_ps=2711, sta_start=0x0000_0300_0000_0029, seed=41)
     prologue(b)
-    missing_pass(b, 0, [5, 1, 4, 2, 4, 4, 4], 3, 41)
+    # frames 0 and 1 of a second missing, after a second of 117,188 frames and then of 117,187
+    missing_pass(b, 0, [7, 2, 4, 1, 4, 4, 4], 3, 41)
     b.adc_set_period(8334)
-    missing_pass(b, 1, [5, 1, 4, 2, 4, 4, 4], 3, 43)
+    missing_pass(b, 1, [6, 2, 4, 1, 4, 4, 4], 3, 43, seconds=2042)
+    # 19 frames from frame 0 of a second missing, after 117,187 frames and then 117,188
+    b.adc_set_period(8332)
+    missing_pass(b, 2, [6, 19], 4, 45, seconds=2044)
+    b.adc_set_period(8334)
+    missing_pass(b, 3, [7, 19], 4, 47)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
@@ -374,6 +425,44 @@ def long_dropout():
     missing_pass(b, 1, [5, 200, 6, 48], 3, 44)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
+
+
+# WHOLE DROPOUTS IN EVERY RUN
+
+def next_index(index):
+    seconds, number = divmod(index, STRIDE)
+    if number + 1 == frames_in_second(seconds):
+        return (seconds + 1) * STRIDE
+    return index + 1
+
+
+def dropouts_lose_nothing(expected):
+    """A header that follows n fills and is the frame n + 1 after the last one delivered ends a dropout of n
+    frames. Below 4,608 it is delivered with no late or corrupt flag, at the end of a second of either length
+    too. Returns the dropouts seen and those among them that cross the end of a second."""
+    seen = crossing = 0
+    for seg in expected.nominal.segments:
+        last = None
+        fills = 0
+        for unit in seg.units:
+            if unit.kind == "fill":
+                fills += 1
+                continue
+            if last is not None and 0 < fills < FILL_BOUND:
+                index = last.index
+                crossed = False
+                for _ in range(fills):
+                    index = next_index(index)
+                    crossed |= index % STRIDE == 0
+                if unit.frame.index == next_index(index):
+                    seen += 1
+                    crossing += crossed
+                    if unit.kind != "frame" or unit.flags["late"] or unit.flags["corrupt"]:
+                        expected.fail(f"segment starting at {seg.start}: frame {unit.number} after {fills} fills "
+                                      f"is a {unit.kind} {unit.flags}")
+            last = unit.frame if unit.kind == "frame" else None
+            fills = 0
+    return seen, crossing
 
 
 # SYNC LOSS AND REACQUISITION
