@@ -6,8 +6,8 @@ import bench_script as bs
 from bench_script import (Builder, ARM_TIME_LO, CONTROL, ERROR_COUNT, FRAME_COUNT, ID, LOG_COUNT,
                           LOOP_FREQ, LOOP_GAIN, PAIR_COUNT, STATUS, SLVERR)
 from drfe_dsp import MASK32, Engine, Lanes, table_from_segments
-from drfe_model import (ID_VALUE, PAYLOAD_WORDS, STRIDE, UNDELIVERED_PAIRS, Generated, looks_like_word2,
-                        vdif_header)
+from drfe_model import (ID_VALUE, PAYLOAD_WORDS, STRIDE, UNDELIVERED_PAIRS, Generated, frame_index,
+                        looks_like_word2, vdif_header)
 
 MIN_RESET_PS = 267000
 FRAME = 1024
@@ -568,7 +568,7 @@ def sync_loss():
 def corrupt_headers():
     b = Builder("corrupt_headers", adc_period_ps=8332, adc_phase_ps=3533, sta_start=0x0000_0600_0000_0000, seed=61)
     prologue(b)
-    start, source = one_pass(b, long_table(106 * PAYLOAD_WORDS, 61), (10, 1), 300, 2000, 117176, 61)
+    start, source = one_pass(b, long_table(116 * PAYLOAD_WORDS, 61), (10, 1), 300, 2000, 117176, 61)
     MISSING = None
 
     def second_frames(seconds, first, last):
@@ -596,6 +596,8 @@ def corrupt_headers():
     plan += second_frames(2001, 117182, 117187) + [MISSING] + second_frames(2002, 1, 4)
     # a new reference epoch restarts the numbering lower, then frame 0 of a second is missing after 117,186
     plan += second_frames(4, 117182, 117186) + [MISSING] + second_frames(5, 1, 6)
+    # a jump to the end of a 117,187-frame second, frame 0 of the next one missing and frame 1 corrupt
+    plan += second_frames(6, 117183, 117186) + [MISSING, (7 ^ 8, 1)] + second_frames(7, 2, 5)
     # a jump to an index with bit 38 set, whose frames then carry E + 1 into bit 24 (an even upper part)
     plan += second_frames(2345757, 112840, 112848)
 
@@ -608,7 +610,14 @@ def corrupt_headers():
         b.adc_frame(vdif_header(seconds, number), payload)
 
     end = b.adc_now() + 7 * FRAME
-    finish_pass(b, 0, int(end), 89)
+    finish_pass(b, 0, int(end), 99)
+
+    # The fill numbered 117,187 still stands after the corrupt header, so frame 2 comes under rule 1 and the
+    # corrupt header costs its own frame only.
+    def place(expected):
+        last = frame_index(6, 117186)
+        return next(n for _, n, _, unit in expected.nominal.log if unit.frame is not None and unit.frame.index == last)
+    b.expect_log(place, [(117186, set()), (117187, {"fill"}), (1, {"corrupt"}), (2, set()), (3, set())])
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
