@@ -10,7 +10,12 @@ module dropout_limit_tb;
   int frames_before = 8;    // frames ahead of the dropout, the first one not handled
   int missing = 4520;       // frame slots with adc_valid low
   int frames_after = 200;
+  int second_length = 0;    // 117,187 or 117,188 to end a second of that many frames inside the dropout
+  int lead = 2;             // missing frames before that second's end
+  string outcome = "kept";
+  string run_name;
   int handled_before;
+  int first_number;
 
   // REGISTERS AND LOG
   logic [31:0] log_count;
@@ -18,19 +23,99 @@ module dropout_limit_tb;
   logic [31:0] error_count;
   logic [63:0] entries [256];
 
-  // Entry n after the pass start is frame FIRST_FRAME + 1 + n, since every fill takes the frame
-  // number that the missing frame had. The tail after the last frame is the fills that follow the
-  // stream's end until the STOP.
+  // PLANNED LOG
+  // Slot 0 is the first frame sent. Without +second every frame is in second 5000 and numbered from
+  // FIRST_FRAME. With it, the dropout starts lead frames before the end of second 5000, which then has
+  // second_length frames.
+  function automatic int slot_number(input longint slot);
+    longint number;
+    number = longint'(first_number) + slot;
+    if (second_length != 0 && number >= longint'(second_length)) number -= longint'(second_length);
+    return int'(number);
+  endfunction
+
+  function automatic int slot_seconds(input longint slot);
+    if (second_length != 0 && longint'(first_number) + slot >= longint'(second_length)) return 5001;
+    return 5000;
+  endfunction
+
+  function automatic int next_number(input int number);
+    return number == 117187 ? 0 : number + 1;
+  endfunction
+
+  // kept: every missing frame filled and every frame delivered.
+  // lag: the fill timer lags a whole frame, so one fill fewer is made and the first frame after the dropout is
+  // replaced by zeros and logged corrupt.
+  // zeros: every missing frame filled, and the first frame after the dropout replaced as in lag.
+  // A dropout across a second's end makes a fill numbered 117,187, which still stands after the zeros, so the
+  // next frame comes under rule 1. Otherwise it comes under rule 2, re-based and logged late and corrupt.
+  function automatic longint fills_planned();
+    return longint'(missing) - (outcome == "lag" ? 1 : 0);
+  endfunction
+
+  function automatic longint handled_planned();
+    return longint'(handled_before) + fills_planned() + longint'(frames_after);
+  endfunction
+
+  function automatic logic rebased_planned();
+    return outcome != "kept" && second_length == 0;
+  endfunction
+
+  // {corrupt, late, fill, frame number} of entry n, with trailing fills after the stream's end
+  function automatic logic [19:0] planned_entry(input longint n);
+    longint dropout_end;
+    longint handled;
+    longint skipped;
+    longint last_slot;
+    int number;
+    logic [2:0] flags;
+    dropout_end = longint'(handled_before) + fills_planned();
+    handled = handled_planned();
+    skipped = outcome == "lag" ? 1 : 0;
+    last_slot = longint'(frames_before + missing + frames_after) - 1;
+    flags = 3'b000;
+    if (n < longint'(handled_before)) begin
+      number = slot_number(n + 1);
+    end else if (n < dropout_end) begin
+      number = slot_number(handled_before);
+      for (longint k = handled_before; k <= n; k++) number = next_number(number);
+      flags = 3'b001;
+    end else if (n < handled) begin
+      number = slot_number(n + 1 + skipped);
+      if (outcome != "kept" && n == dropout_end) flags = 3'b100;
+      if (rebased_planned() && n == dropout_end + 1) flags = 3'b110;
+    end else begin
+      number = slot_number(last_slot);
+      for (longint k = handled; k <= n; k++) number = next_number(number);
+      flags = 3'b001;
+    end
+    return {flags, 17'(number)};
+  endfunction
+
+  function automatic string planned_text(input logic [19:0] want);
+    string text;
+    text = $sformatf("frame %0d", want[16:0]);
+    if (want[17]) text = {text, ", fill"};
+    if (want[18]) text = {text, ", late"};
+    if (want[19]) text = {text, ", corrupt"};
+    return text;
+  endfunction
+
   task automatic check_log();
     longint handled;
     longint first_entry;
     longint trailing;
     longint entry_count;
+    longint fills;
+    longint late;
+    longint corrupt;
     logic [63:0] entry;
-    logic [16:0] previous;
-    logic want_fill;
+    logic [19:0] want;
     int shown;
-    handled = longint'(handled_before) + longint'(missing) + longint'(frames_after);
+    handled = handled_planned();
+    fills = fills_planned();
+    late = rebased_planned() ? 1 : 0;
+    corrupt = (outcome == "kept" ? 0 : 1) + late;
     entry_count = longint'(log_count);
     first_entry = entry_count > 256 ? entry_count - 256 : 0;
     for (longint n = first_entry; n < entry_count; n++) read_log(int'(n % 256), entries[n % 256]);
@@ -42,12 +127,14 @@ module dropout_limit_tb;
 
     if (log_count != 32'(handled + trailing))
       fail($sformatf("LOG_COUNT %0d, not %0d for %0d frames, %0d fills and %0d fills after the stream's end",
-                     log_count, handled + trailing, handled_before + frames_after, missing, trailing));
-    if (frame_count[15:0] != 16'(longint'(missing) + trailing))
-      fail($sformatf("%0d fills for %0d missing frames (%0d counted, %0d of them after the stream's end)",
-                     longint'(frame_count[15:0]) - trailing, missing, frame_count[15:0], trailing));
-    if (frame_count[31:16] != 0) fail($sformatf("FRAME_COUNT counts %0d late frames, not 0", frame_count[31:16]));
-    if (error_count[15:0] != 0) fail($sformatf("ERROR_COUNT counts %0d corrupt frames, not 0", error_count[15:0]));
+                     log_count, handled + trailing, handled - fills, fills, trailing));
+    if (frame_count[15:0] != 16'(fills + trailing))
+      fail($sformatf("%0d fills for %0d missing frames, %0d planned (%0d counted, %0d of them after the stream's end)",
+                     longint'(frame_count[15:0]) - trailing, missing, fills, frame_count[15:0], trailing));
+    if (frame_count[31:16] != 16'(late))
+      fail($sformatf("FRAME_COUNT counts %0d late frames, not %0d", frame_count[31:16], late));
+    if (error_count[15:0] != 16'(corrupt))
+      fail($sformatf("ERROR_COUNT counts %0d corrupt frames, not %0d", error_count[15:0], corrupt));
     if (error_count[31:16] != 0)
       fail($sformatf("ERROR_COUNT counts %0d loss-before flags, not 0", error_count[31:16]));
     if (trailing > 2) fail($sformatf("%0d fills after the stream's end, at most 2 fit before the STOP", trailing));
@@ -56,19 +143,31 @@ module dropout_limit_tb;
     shown = 0;
     for (longint n = first_entry; n < entry_count; n++) begin
       entry = entries[n % 256];
-      want_fill = n >= handled_before && (n < handled_before + missing || n >= handled);
-      if (n >= handled_before + longint'(missing) - 2 && shown < 6) begin
+      want = planned_entry(n);
+      if (n >= longint'(handled_before) + fills - 2 && shown < 6) begin
         $display("entry %0d: %s", n, entry_text(entry));
         shown++;
       end
-      if (n == first_entry && entry[16:0] != 17'(FIRST_FRAME + 1 + n))
-        fail($sformatf("entry %0d has frame %0d, not %0d", n, entry[16:0], FIRST_FRAME + 1 + n));
-      if (n > first_entry && entry[16:0] != previous + 17'd1)
-        fail($sformatf("entry %0d has frame %0d after frame %0d", n, entry[16:0], previous));
-      if (entry[60] != want_fill || entry[63:61] != 3'b000)
-        fail($sformatf("entry %0d is %s, expected a %0s and no other flag", n, entry_text(entry),
-                       want_fill ? "fill" : "frame"));
-      previous = entry[16:0];
+      if (entry[16:0] != want[16:0] || entry[62:60] != want[19:17] || entry[63])
+        fail($sformatf("entry %0d is %s, expected %s", n, entry_text(entry), planned_text(want)));
+    end
+  endtask
+
+  // DIGITIZER STREAM
+  task automatic send_slots(input int first, input int count);
+    for (int slot = first; slot < first + count; slot++) begin
+      frame_started = slot;
+      for (int word = 0; word < 1024; word++) begin
+        @(posedge clk_adc);
+        #1.0;
+        adc_valid = 1'b1;
+        case (word)
+          0: adc_data = {2'b00, 30'(slot_seconds(slot))};
+          1: adc_data = 32'(slot_number(slot));
+          default: adc_data = frame_word(slot, word);
+        endcase
+      end
+      frames_sent++;
     end
   endtask
 
@@ -82,12 +181,23 @@ module dropout_limit_tb;
     end
     void'($value$plusargs("missing=%d", missing));
     void'($value$plusargs("after=%d", frames_after));
-    bench_name = {"DROPOUT ", extreme};
+    void'($value$plusargs("second=%d", second_length));
+    void'($value$plusargs("outcome=%s", outcome));
+    if ((second_length != 0 && second_length != 117187 && second_length != 117188)
+        || (outcome != "kept" && outcome != "lag" && outcome != "zeros")) begin
+      $display("+second must be 117187 or 117188, +outcome kept, lag or zeros");
+      $display("DROPOUT FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("name=%s", run_name)) run_name = extreme;
+    bench_name = {"DROPOUT ", run_name};
+    first_number = second_length != 0 ? second_length - lead - frames_before : FIRST_FRAME;
     adc_period_ns = dsp_period_ns * (extreme == "fast" ? 1.0 - 1e-4 : 1.0 + 1e-4);
     handled_before = frames_before - 1;
     watchdog_cycles = longint'(frames_before + missing + frames_after + 16) * 1030 + 60000;
-    $display("clk_dsp %0.3f ns, clk_adc %0.7f ns (%s), %0d frames, %0d missing, %0d frames", dsp_period_ns,
-             adc_period_ns, extreme, frames_before, missing, frames_after);
+    $display("clk_dsp %0.3f ns, clk_adc %0.7f ns (%s), %0d frames, %0d missing from %0d:%0d, %0d frames, outcome %s",
+             dsp_period_ns, adc_period_ns, extreme, frames_before, missing, slot_seconds(frames_before),
+             slot_number(frames_before), frames_after, outcome);
     fork
       run_dsp_clock();
       run_adc_clock();
@@ -96,7 +206,7 @@ module dropout_limit_tb;
     reset_all();
     start_pass();
     start_ns = $realtime;
-    send_frames(FIRST_FRAME, frames_before);
+    send_slots(0, frames_before);
     fork
       send_gap(longint'(missing) * 1024);
       begin
@@ -106,7 +216,7 @@ module dropout_limit_tb;
           fail($sformatf("STATUS 0x%08h in the dropout, not running and tracking", status));
       end
     join
-    send_frames(FIRST_FRAME + frames_before + missing, frames_after);
+    send_slots(frames_before + missing, frames_after);
     send_gap(16);
     $display("stream sent in %0.3f ms", ($realtime - start_ns) * 1e-6);
 

@@ -17,23 +17,38 @@ define frames_build
 endef
 
 # DROPOUT AT THE DOPPLER EXTREMES
-# 4,520 missing frames, the limit that the specification gives for the fast extreme. Both extremes run at once,
-# about 4.8 million clk_adc cycles each.
+# 4,520 missing frames, the limit that the specification gives for the fast extreme, inside a second and across
+# the end of a second of 117,187 frames, where no frame may be lost either. 4,800 missing frames make the fill
+# timer lag a frame at the fast extreme, and the header after them must still be replaced by zeros, inside a
+# second and across the end of a 117,188-frame second. At the slow extreme 4,607 fills across the end of a
+# 117,187-frame second still keep the next frame and 4,608 cost it. Four runs at once, about 5 million clk_adc
+# cycles each.
 DROPOUT_MISSING ?= 4520
+DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
+DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608
+
+DROPOUT_ARGS_fast = +extreme=fast +missing=$(DROPOUT_MISSING)
+DROPOUT_ARGS_slow = +extreme=slow +missing=$(DROPOUT_MISSING)
+DROPOUT_ARGS_fast-117187 = +extreme=fast +missing=$(DROPOUT_MISSING) +second=117187
+DROPOUT_ARGS_slow-117187 = +extreme=slow +missing=$(DROPOUT_MISSING) +second=117187
+DROPOUT_ARGS_fast-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +outcome=lag
+DROPOUT_ARGS_fast-117188-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +second=117188 +outcome=lag
+DROPOUT_ARGS_slow-117187-4607 = +extreme=slow +missing=4607 +second=117187
+DROPOUT_ARGS_slow-117187-4608 = +extreme=slow +missing=4608 +second=117187 +outcome=zeros
 
 dropout-limit: $(GATING_DIR)/cells.v
 	$(call frames_build,dropout_limit,DROPOUT FAIL: the bench does not build)
 	@rm -f $(FRAMES_DIR)/dropout_limit/*.log $(FRAMES_DIR)/dropout_limit/*.log.end
-	@printf '%s\n' fast slow | xargs -P 2 -I{} sh -c 'start=$$(date +%s); \
-	  timeout $(DROPOUT_TIMEOUT) $(FRAMES_DIR)/dropout_limit/obj/dropout_limit +extreme={} +missing=$(DROPOUT_MISSING) \
-	  > $(FRAMES_DIR)/dropout_limit/{}.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(FRAMES_DIR)/dropout_limit/{}.log.end'
-	@status=0; for extreme in fast slow; do \
-	  log=$(FRAMES_DIR)/dropout_limit/$$extreme.log; \
-	  read code seconds < $$log.end; \
+	@printf '%s\n' $(foreach run,$(DROPOUT_RUNS),"$(run) $(DROPOUT_ARGS_$(run))") | xargs -P 4 -L 1 sh -c \
+	  'start=$$(date +%s); timeout $(DROPOUT_TIMEOUT) $(FRAMES_DIR)/dropout_limit/obj/dropout_limit +name=$$0 "$$@" \
+	  > $(FRAMES_DIR)/dropout_limit/$$0.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(FRAMES_DIR)/dropout_limit/$$0.log.end'
+	@status=0; for run in $(DROPOUT_RUNS); do \
+	  log=$(FRAMES_DIR)/dropout_limit/$$run.log; \
+	  read code seconds < $$log.end || { code=1; seconds=0; }; \
 	  grep '^ERROR\|^LOG_COUNT\|^entry' $$log | head -24; \
-	  verdict=$$(grep -h "^DROPOUT $$extreme \(PASS\|FAIL\)" $$log || echo "DROPOUT $$extreme FAIL (no verdict)"); \
+	  verdict=$$(grep -h "^DROPOUT $$run \(PASS\|FAIL\)" $$log || echo "DROPOUT $$run FAIL (no verdict)"); \
 	  echo "$$verdict, exit $$code, $$seconds s"; \
 	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q PASS; then status=1; fi; \
 	done; exit $$status
