@@ -6,7 +6,7 @@ FRAMES_RTL ?= rtl
 FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FRAMES_RTL)/%,$(GATING_RTL))
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad
+.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -73,13 +73,13 @@ adc-reset-race: $(GATING_DIR)/cells.v
 # only when every run of the bench ends in its own verdict with at least one FAIL. A change that no longer
 # applies, a failed build, a crash or a time-out fails the target.
 
-# $(1) bench target, $(2) change, $(3) verdict name
+# $(1) bench target, $(2) change, $(3) verdict name, $(4) more variables for the bench target
 define frames_bad
 	@folder=$(FRAMES_DIR)/bad/$(2); \
 	rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
 	patch -s -f -p0 -d $$folder < tests/cases/frames/$(2).diff > $$folder/patch.log 2>&1 \
 	  || { cat $$folder/patch.log; echo "$(2): change does not apply"; exit 1; }; \
-	$(MAKE) --no-print-directory $(1) FRAMES_RTL=$$folder/rtl FRAMES_DIR=$$folder > $$folder/make.log 2>&1; \
+	$(MAKE) --no-print-directory $(1) FRAMES_RTL=$$folder/rtl FRAMES_DIR=$$folder $(4) > $$folder/make.log 2>&1; \
 	grep -v '^verilator \|^make' $$folder/make.log; \
 	verdicts=$$(grep '^$(3) .*, exit [0-9]*, [0-9]* s$$' $$folder/make.log); \
 	if [ -z "$$verdicts" ]; then echo "$(2): the bench gave no verdict"; exit 1; fi; \
@@ -97,3 +97,10 @@ adc-reset-race-bad: $(GATING_DIR)/cells.v
 # The fill timer back at n >> 3 cycles a frame
 dropout-limit-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,fill_eighth,DROPOUT)
+
+# Rule 1 taking d = 1 after a fill numbered 117,187 at any count of fills. Only the runs past the bound can see
+# it, and the lag run must fail.
+dropout-limit-bound-bad: $(GATING_DIR)/cells.v
+	$(call frames_bad,dropout-limit,no_fill_bound,DROPOUT,DROPOUT_RUNS="fast-117188-lag slow-117187-4608")
+	@grep -q '^DROPOUT fast-117188-lag FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_fill_bound/make.log \
+	  || { echo "no_fill_bound: the lag run did not fail"; exit 1; }
