@@ -6,7 +6,7 @@ FRAMES_RTL ?= rtl
 FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FRAMES_RTL)/%,$(GATING_RTL))
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad
+.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -17,23 +17,38 @@ define frames_build
 endef
 
 # DROPOUT AT THE DOPPLER EXTREMES
-# 4,520 missing frames, the limit that the specification gives for the fast extreme. Both extremes run at once,
-# about 4.8 million clk_adc cycles each.
+# 4,520 missing frames, the limit that the specification gives for the fast extreme, inside a second and across
+# the end of a second of 117,187 frames, where no frame may be lost either. 4,800 missing frames make the fill
+# timer lag a frame at the fast extreme, and the header after them must still be replaced by zeros, inside a
+# second and across the end of a 117,188-frame second. At the slow extreme 4,607 fills across the end of a
+# 117,187-frame second still keep the next frame and 4,608 cost it. Four runs at once, about 5 million clk_adc
+# cycles each.
 DROPOUT_MISSING ?= 4520
+DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
+DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608
+
+DROPOUT_ARGS_fast = +extreme=fast +missing=$(DROPOUT_MISSING)
+DROPOUT_ARGS_slow = +extreme=slow +missing=$(DROPOUT_MISSING)
+DROPOUT_ARGS_fast-117187 = +extreme=fast +missing=$(DROPOUT_MISSING) +second=117187
+DROPOUT_ARGS_slow-117187 = +extreme=slow +missing=$(DROPOUT_MISSING) +second=117187
+DROPOUT_ARGS_fast-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +outcome=lag
+DROPOUT_ARGS_fast-117188-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +second=117188 +outcome=lag
+DROPOUT_ARGS_slow-117187-4607 = +extreme=slow +missing=4607 +second=117187
+DROPOUT_ARGS_slow-117187-4608 = +extreme=slow +missing=4608 +second=117187 +outcome=zeros
 
 dropout-limit: $(GATING_DIR)/cells.v
 	$(call frames_build,dropout_limit,DROPOUT FAIL: the bench does not build)
 	@rm -f $(FRAMES_DIR)/dropout_limit/*.log $(FRAMES_DIR)/dropout_limit/*.log.end
-	@printf '%s\n' fast slow | xargs -P 2 -I{} sh -c 'start=$$(date +%s); \
-	  timeout $(DROPOUT_TIMEOUT) $(FRAMES_DIR)/dropout_limit/obj/dropout_limit +extreme={} +missing=$(DROPOUT_MISSING) \
-	  > $(FRAMES_DIR)/dropout_limit/{}.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(FRAMES_DIR)/dropout_limit/{}.log.end'
-	@status=0; for extreme in fast slow; do \
-	  log=$(FRAMES_DIR)/dropout_limit/$$extreme.log; \
-	  read code seconds < $$log.end; \
+	@printf '%s\n' $(foreach run,$(DROPOUT_RUNS),"$(run) $(DROPOUT_ARGS_$(run))") | xargs -P 4 -L 1 sh -c \
+	  'start=$$(date +%s); timeout $(DROPOUT_TIMEOUT) $(FRAMES_DIR)/dropout_limit/obj/dropout_limit +name=$$0 "$$@" \
+	  > $(FRAMES_DIR)/dropout_limit/$$0.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(FRAMES_DIR)/dropout_limit/$$0.log.end'
+	@status=0; for run in $(DROPOUT_RUNS); do \
+	  log=$(FRAMES_DIR)/dropout_limit/$$run.log; \
+	  read code seconds < $$log.end || { code=1; seconds=0; }; \
 	  grep '^ERROR\|^LOG_COUNT\|^entry' $$log | head -24; \
-	  verdict=$$(grep -h "^DROPOUT $$extreme \(PASS\|FAIL\)" $$log || echo "DROPOUT $$extreme FAIL (no verdict)"); \
+	  verdict=$$(grep -h "^DROPOUT $$run \(PASS\|FAIL\)" $$log || echo "DROPOUT $$run FAIL (no verdict)"); \
 	  echo "$$verdict, exit $$code, $$seconds s"; \
 	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q PASS; then status=1; fi; \
 	done; exit $$status
@@ -58,13 +73,13 @@ adc-reset-race: $(GATING_DIR)/cells.v
 # only when every run of the bench ends in its own verdict with at least one FAIL. A change that no longer
 # applies, a failed build, a crash or a time-out fails the target.
 
-# $(1) bench target, $(2) change, $(3) verdict name
+# $(1) bench target, $(2) change, $(3) verdict name, $(4) more variables for the bench target
 define frames_bad
 	@folder=$(FRAMES_DIR)/bad/$(2); \
 	rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
 	patch -s -f -p0 -d $$folder < tests/cases/frames/$(2).diff > $$folder/patch.log 2>&1 \
 	  || { cat $$folder/patch.log; echo "$(2): change does not apply"; exit 1; }; \
-	$(MAKE) --no-print-directory $(1) FRAMES_RTL=$$folder/rtl FRAMES_DIR=$$folder > $$folder/make.log 2>&1; \
+	$(MAKE) --no-print-directory $(1) FRAMES_RTL=$$folder/rtl FRAMES_DIR=$$folder $(4) > $$folder/make.log 2>&1; \
 	grep -v '^verilator \|^make' $$folder/make.log; \
 	verdicts=$$(grep '^$(3) .*, exit [0-9]*, [0-9]* s$$' $$folder/make.log); \
 	if [ -z "$$verdicts" ]; then echo "$(2): the bench gave no verdict"; exit 1; fi; \
@@ -82,3 +97,10 @@ adc-reset-race-bad: $(GATING_DIR)/cells.v
 # The fill timer back at n >> 3 cycles a frame
 dropout-limit-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,fill_eighth,DROPOUT)
+
+# Rule 1 taking d = 1 after a fill numbered 117,187 at any count of fills. Only the runs past the bound can see
+# it, and the lag run must fail.
+dropout-limit-bound-bad: $(GATING_DIR)/cells.v
+	$(call frames_bad,dropout-limit,no_fill_bound,DROPOUT,DROPOUT_RUNS="fast-117188-lag slow-117187-4608")
+	@grep -q '^DROPOUT fast-117188-lag FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_fill_bound/make.log \
+	  || { echo "no_fill_bound: the lag run did not fail"; exit 1; }
