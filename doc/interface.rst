@@ -235,7 +235,7 @@ Each later header, with ``d = idx - E``, takes the first rule that fits:
      - outcome
      - log flags
    * - 1
-     - ``d = 0``, or ``d = 1`` with ``f <= 1``, or ``d = 1`` with a fill numbered 117,187 since the last frame delivered and fewer than 4,608 fills since the last header
+     - ``d = 0``, or ``d = 1`` with ``f <= 1``, or ``d = 1`` with a spare fill standing and fewer than 4,608 fills since the last header
      - delivered, ``E = idx + 1``, pending jump cancelled
      -
    * - 2
@@ -268,9 +268,10 @@ Fills follow the last received frame's time, not each other, so after a gap the 
 Up to about 4,750 missing frames (40.5 ms) every missing frame is filled before the next header arrives, and the buffer's slack covers the lag.
 A longer gap costs the first frame after it, which is dropped as corrupt, and from about 4,900 frames it can also cost frames to overflow, and reception then recovers by itself at about 3 cycles a frame (the reader spends about 5 cycles between frames).
 A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame.
-In a second of 117,187 frames that fill stands in for frame 0 of the next second and leaves ``E`` one behind the stream, so rule 1 then takes ``d = 1`` whatever the frame number.
-A fill timer that lags by a whole frame leaves ``E`` one behind as well, and that header must fall to rule 4 so that the stream keeps its time.
-Such a lag needs a dropout of more than about 4,750 frames at the fast extreme, so rule 1's third case ends at 4,608 fills, which leaves room for crossing jitter and for a header that comes early.
+In a second of 117,187 frames that fill stands in for frame 0 of the next second and leaves ``E`` one behind the stream.
+It is therefore a spare fill, which stands until the next frame is delivered or until a header comes after 4,608 fills or more, and while it stands rule 1 takes ``d = 1`` whatever the frame number.
+A fill timer that lags by a whole frame leaves ``E`` one behind as well, with one frame time unfilled, and that header keeps the outcome of any lost frame: dropped as corrupt under rule 4, and the next header re-based under rule 2.
+Such a lag needs a dropout of more than about 4,750 frames at the fast extreme, so the bound of 4,608 fills leaves room for crossing jitter and for a header that comes early.
 A dropout of fewer than 4,608 frames across the end of a second of either length therefore costs only the missing frames, and a longer one across the end of a second of 117,187 frames costs the first frame after it.
 
 Event log

@@ -530,6 +530,8 @@ class System:
                 flags = flags_of(corrupt=True, loss=frame.loss)
                 self.expected = (self.expected + 1) & MASK48
                 self.jump = index
+            if self.fills >= SPARE_FILL_LIMIT:
+                self.spare_fill = False
         if self.last_taken is not None:
             n = self.fills + 1
             self.fill_margins.append(self.last_taken + 1024 * n + FILL_MARGIN + (7 * n >> 6) - frame.arrival)

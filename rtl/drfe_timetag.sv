@@ -50,7 +50,7 @@ module drfe_timetag (
   logic [16:0]            expected_frame;
   logic [INDEX_WIDTH-1:0] jump;
   logic                   jump_set;
-  logic                   spare_fill;        // fill numbered 117,187 since the last delivery
+  logic                   spare_fill;        // fill numbered 117,187 still standing
   logic                   fill_many;         // 4,608 fills or more since the last header
   logic                   outcome_deliver;   // first header, rule 1 or 2
   logic                   outcome_rebase;    // rule 2
@@ -241,7 +241,8 @@ module drfe_timetag (
   assign jump_two = jump_low_two && jump_high_zero;
   assign rule_first = !expected_set;
   // A fill numbered 117,187 holds an index that a second of 117,187 frames lacks, and leaves E one behind.
-  // After 4,608 fills a lagging fill timer can leave E one behind as well, so d = 1 then falls to rule 4.
+  // After 4,608 fills a lagging fill timer can leave E one behind as well, so that header falls to rule 4
+  // and ends the spare fill, and the header after it is re-based as after any other lost frame.
   assign rule_next = step_zero || (step_one && (frame_small || (spare_fill && !fill_many)));
   assign rule_jump = jump_set && (jump_one || (jump_two && frame_small));
   assign rule_late = step_late;
@@ -314,7 +315,7 @@ module drfe_timetag (
       end else if (apply && advance) begin
         jump_set <= 1'b0;
       end
-      if (apply && outcome_deliver) begin
+      if (apply && (outcome_deliver || (!taken_fill && fill_many))) begin
         spare_fill <= 1'b0;
       end else if (apply && taken_fill && (taken_frame == LAST_FRAME)) begin
         spare_fill <= 1'b1;

@@ -47,8 +47,8 @@ module dropout_limit_tb;
   // lag: the fill timer lags a whole frame, so one fill fewer is made and the first frame after the dropout is
   // replaced by zeros and logged corrupt.
   // zeros: every missing frame filled, and the first frame after the dropout replaced as in lag.
-  // A dropout across a second's end makes a fill numbered 117,187, which still stands after the zeros, so the
-  // next frame comes under rule 1. Otherwise it comes under rule 2, re-based and logged late and corrupt.
+  // In both the next frame is re-based under rule 2 and logged late and corrupt, since a header after 4,608
+  // fills or more ends a spare fill numbered 117,187.
   function automatic longint fills_planned();
     return longint'(missing) - (outcome == "lag" ? 1 : 0);
   endfunction
@@ -58,7 +58,7 @@ module dropout_limit_tb;
   endfunction
 
   function automatic logic rebased_planned();
-    return outcome != "kept" && second_length == 0;
+    return outcome != "kept";
   endfunction
 
   // {corrupt, late, fill, frame number} of entry n, with trailing fills after the stream's end
