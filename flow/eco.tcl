@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/5_clock.odb
+read_db $::env(FLOW_BUILD)/5_skew.odb
 source [file join [file dirname [info script]] libraries.tcl]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
@@ -14,7 +14,7 @@ file mkdir $reports
 # The routed wires were extracted in a session of their own, at maximum RC for the slow corner and minimum RC
 # for the fast one. Nets that the
 # repair changes are then estimated from their new global routes.
-read_corner_spef $::env(FLOW_BUILD)/5_clock.spef
+read_corner_spef $::env(FLOW_BUILD)/5_skew.spef
 foreach corner {slow fast} {
   puts [format "TIMING before ECO, func %s: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

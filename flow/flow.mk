@@ -132,11 +132,12 @@ FLOW_SRAM_GDS = $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_51
   RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: cts global_route route clock_eco eco eco_shift eco_setup eco_antenna final gds
+.PHONY: cts global_route route clock_eco skew_eco eco eco_shift eco_setup eco_antenna final gds
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 clock_eco: $(FLOW_BUILD)/5_clock.odb
+skew_eco: $(FLOW_BUILD)/5_skew.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 eco_shift: $(FLOW_BUILD)/5_eco_shift.odb
 eco_setup: $(FLOW_BUILD)/5_eco_setup.odb
@@ -202,8 +203,23 @@ $(FLOW_BUILD)/5_clock_spef.stamp: $(FLOW_BUILD)/5_clock.odb FORCE
 $(FLOW_BUILD)/5_clock.spef: $(FLOW_BUILD)/5_clock_spef.stamp
 	$(call flow_openroad,extract_clock,flow/extract.tcl,STAGE=5_clock $(FLOW_LATE))
 
-$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef FORCE
-	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef flow/eco.tcl flow/routing.tcl \
+# A second round of the same balancing on the first round's routed and extracted edits
+$(FLOW_BUILD)/5_skew.stamp: $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_clock.odb $(FLOW_BUILD)/5_clock.spef flow/skew_eco.tcl flow/routing.tcl \
+	  flow/eco_route.tcl flow/clock_report.tcl flow/clock_edit.tcl flow/clock_skew.tcl flow/timing.tcl flow/libraries.tcl \
+	  constraints/func.sdc
+
+$(FLOW_BUILD)/5_skew.odb: $(FLOW_BUILD)/5_skew.stamp
+	$(call flow_openroad,skew_eco,flow/skew_eco.tcl,$(FLOW_LATE))
+
+$(FLOW_BUILD)/5_skew_spef.stamp: $(FLOW_BUILD)/5_skew.odb FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_skew.odb flow/extract.tcl flow/libraries.tcl
+
+$(FLOW_BUILD)/5_skew.spef: $(FLOW_BUILD)/5_skew_spef.stamp
+	$(call flow_openroad,extract_skew,flow/extract.tcl,STAGE=5_skew $(FLOW_LATE))
+
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_skew.odb $(FLOW_BUILD)/5_skew.spef FORCE
+	@$(FLOW_LATE_STAMP) $@ $(FLOW_BUILD)/5_skew.odb $(FLOW_BUILD)/5_skew.spef flow/eco.tcl flow/routing.tcl \
 	  flow/eco_route.tcl flow/eco_repair.tcl flow/clock_report.tcl flow/timing.tcl flow/libraries.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp

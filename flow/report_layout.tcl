@@ -8,7 +8,7 @@ read_sdc $::env(MODE_SDC)
 # PARASITICS
 # Routed layouts are extracted with the platform's rules, earlier ones estimated from placement.
 # Extraction alone does not annotate the timer, so its SPEF is read back, the stage's own where one was written.
-if {[regexp {^(5_route|5_clock|5_eco|6_)} $::env(STAGE)]} {
+if {[regexp {^(5_route|5_clock|5_skew|5_eco|6_)} $::env(STAGE)]} {
   set spef $::env(FLOW_BUILD)/$::env(STAGE).spef
   if {![file exists $spef]} {
     set spef $::env(FLOW_BUILD)/reports/$::env(STAGE)_$::env(MODE)_$::env(FLOW_CORNERS).spef
