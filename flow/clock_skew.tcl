@@ -11,7 +11,8 @@
 #   reaches past the window's top loses as many buffers as bring its latest sink inside, without taking its
 #   earliest below the window's floor; the delay a removal saves is read off the chain's own pin arrivals;
 # - the topmost clock gate, buffer or sink clock pin whose whole cone starts below the floor gets buffers in
-#   front of its clock input, one for each skew_step ns it is early, without taking its latest sink past the top.
+#   front of its clock input, one for each skew_step ns it is early, where that leaves its latest sink under the
+#   top.
 # The edits are made in the database in one round, from the extracted timing, and routed before anything is
 # timed again: the resizer's own edits stop on a routed database where they join two nets (GRT-0703). A chain
 # taken off counts for every cone below it, so a chain or macro pin further down is judged on its times after
@@ -299,11 +300,11 @@ proc balance_clock_skew {block clocks} {
           }
         }
         if {$blocked} continue
+        # A cone whose latest sink leaves no room for all the steps that its earliest needs is left to the cones
+        # and pins inside it. In run final-20's second round, clk_adc's outer cone took one step of the three that
+        # its frame-buffer A_CLK pins needed and kept them from their own, so every sink but those moved.
         set steps [expr {int(ceil(($floor - $low) / $::skew_step))}]
-        while {$steps > 0 && $high + $steps * $::skew_step > $top - 0.02} {
-          incr steps -1
-        }
-        if {!$steps} continue
+        if {$steps <= 0 || $high + $steps * $::skew_step > $top - 0.02} continue
         lappend chosen [[$input getInst] getName]
         lappend inserts [list $input $steps]
       }
