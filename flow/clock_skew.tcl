@@ -257,7 +257,7 @@ proc balance_clock_skew {block clocks} {
         # so a cell goes only while the clock reaches its input at or after the floor. The sum of the cells' own
         # delays can fall short of what the removal saves.
         # Past the first cell that stays, a single-load cell further up goes where the pin, less that cell's own
-        # delay, stays 0.05 ns above the floor. In final-20 the first cell ahead of a frame buffer's B_CLK drove
+        # delay, stays at or above the floor. In final-20 the first cell ahead of a frame buffer's B_CLK drove
         # four macro pins from an input below the floor, and the two cells above it (0.24 ns) stayed too, which
         # left the read path to the capture registers at -0.101 ns.
         set taken 0
@@ -271,7 +271,7 @@ proc balance_clock_skew {block clocks} {
             set kept 1
             if {[llength [loads_of [[skew_output $inst] getNet]]] > 1} continue
             set delay [expr {[skew_pin_time [[skew_output $inst] getName] $clock] - $input_time - $above}]
-            if {$reached - $delay < $floor + 0.05} continue
+            if {$reached - $delay < $floor} continue
             set reached [expr {$reached - $delay}]
           }
           lappend removals [$inst getName]

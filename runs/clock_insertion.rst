@@ -105,8 +105,70 @@ The clock check counts from the clock's edge at that driving cell, so it include
 Either way the cap is missed, and the miss stands on the clock check's figures.
 
 This change also opened clk_cfg's gap to clk_dsp in shift and capture past its 0.3 ns target, a regression.
-Attempt 2 put a repeater on clk_cfg's short scan branch too, which made clk_cfg's scan path about 0.15 ns slower.
-The clock ECO then matched clk_cfg to clk_dsp's mean before it took 0.09 ns off that mean.
-It now matches clk_cfg to the mean that clk_dsp's edits will leave, which it predicted at 0.177 ns lower where routing gave 0.096, and the func gap came to 0.014 ns.
+The clock ECO matches clk_cfg to the mean that clk_dsp's edits will leave, which it predicted at 0.177 ns lower where routing gave 0.096, and the func gap came to 0.014 ns.
 Its trim removes delay cells at clk_cfg's port, which lie on the func path only, so no trim reaches the shift and capture gaps.
-The repeater belongs on the two long branches only, which is a change of the tree stage.
+This record first put the regression down to the repeater on clk_cfg's scan branch, which issue 24 quoted; the trace below shows otherwise.
+
+Final-20 (issue 24)
+-------------------
+
+Final-20 is the layout of issue 24's RTL, built from the RTL by the flow of commit 173d957 in a clean clone (early stages on 4 threads, late stages on 12).
+
+clk_cfg's gap.
+On final-19's routed database, timed in shift at the slow corner, clk_cfg's scan mux took scan_clk on its A1 input at 2.000 ns and the port's clock on A0 at 1.526 ns, while clk_dsp's mux had them 0.07 ns apart:
+
+::
+
+    scan_clk_port/X                    0.153
+    scan_clk_u_cfg_root/X              0.277   branch buffer beside the port
+    scan_clk_u_cfg_root_repeater/X     0.408   560 um branch, repeater halfway
+    clk_cfg_scan_delay1 ... 5          2.000   two delay cells and three buffers
+    u_cfg_root...u_scan_mux/A1         2.000   (A0: 1.526 after the trim)
+
+The tree stage sizes that scan chain so that A1 arrives about as late as A0, with the repeater already in place, and did so on final-19 (0.014 ns short of its target).
+After routing, clk_cfg came 0.478 ns late against the mean to come, and the clock ECO took 0.41 ns of delay cells off the port's chain and none off the scan chain, so A1 was left 0.47 ns after A0.
+The repeater costs the scan path 0.13 ns, which the tree stage's chain absorbs, and it stays.
+The trim now times the scan inputs with a probe clock on scan_clk and trims the scan chain to the tree stage's rule as well (commit 6820ca2).
+On final-19's routed database it took 0.366 ns off the port chain and 0.341 ns off the scan chain, and on final-20 0.340 and 0.239 ns.
+
+A second skew round.
+On final-20 routing left three of the frame buffers' clk_adc A_CLK pins at 3.31, 3.21 and 2.63 ns behind delay chains whose nets went round the macros (clk_adc skew 1.264 ns).
+The clock ECO took 7 chain buffers off on those figures, the rerouted nets took the short way, and the pins came at 1.74 to 1.75 ns, 0.31 ns below the window's floor (clk_adc skew 0.767 ns).
+A second round of the same balancing on the first round's routed and extracted edits now follows as a stage of its own, ``skew_eco`` (commit afa04f7).
+Its first run delayed clk_adc's outer cone by one step of the three that the A_CLK pins needed, which kept the pins from their own buffers (skew 0.628 ns).
+An early cone now takes buffers only where all its steps fit under the window's top (commit 173d957), and the second round then put three buffers ahead of the A_CLK pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final-20, stage (clock check)
+     - clk_dsp latest (func / shift)
+     - clk_dsp mean (func)
+     - clk_adc latest, skew (func)
+     - clk_cfg gap (func / shift / capture)
+   * - tree stage (flow's report, placement estimates)
+     - 3.046 / not read
+     - 2.819
+     - not read
+     - not read
+   * - routed (flow's report)
+     - 2.986 / not read
+     - 2.570
+     - 3.312, 1.264
+     - not read
+   * - clock ECO, first round
+     - 2.624 / 2.682
+     - 2.477
+     - 2.505, 0.767
+     - 0.022 / 0.050 / 0.108
+   * - second round of afa04f7
+     - 2.574 / 2.649
+     - 2.437
+     - 2.504, 0.628
+     - 0.063 / 0.085 / 0.160
+   * - second round of 173d957
+     - 2.574 / 2.649
+     - 2.437
+     - 2.505, 0.435
+     - 0.062 / 0.073 / 0.147
+FINAL20_ROW
