@@ -67,6 +67,13 @@ proc skew_sinks {clock} {
   return $times
 }
 
+# Loads of a net less the routing's antenna diodes
+proc skew_loads {net} {
+  return [lmap iterm [loads_of $net] {
+    expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+}
+
 # {earliest latest count} of the sinks below a clock cell
 proc skew_cone {inst} {
   set name [$inst getName]
@@ -223,7 +230,9 @@ proc balance_clock_skew {block clocks} {
         set chain {}
         set net [$iterm getNet]
         # Macro pins that share the net (two ports or two macros on one leaf) move together, the earliest first.
-        foreach load [loads_of $net] {
+        # The routing's antenna diodes on the net do not count: in final-20 two of them kept the rule off the net
+        # of two frame-buffer B_CLK pins.
+        foreach load [skew_loads $net] {
           if {![[[$load getInst] getMaster] isBlock]} {
             set net NULL
             break
@@ -243,7 +252,7 @@ proc balance_clock_skew {block clocks} {
         }
         set time [expr {$time - $above}]
         set shortened 0
-        while {[llength $chain] == 0 || [llength [loads_of $net]] == 1} {
+        while {[llength $chain] == 0 || [llength [skew_loads $net]] == 1} {
           set driver [$net getFirstOutput]
           if {$driver eq "NULL" || ![skew_is_delay [$driver getInst]]} break
           if {[[$driver getInst] getName] in $changed} {
@@ -269,7 +278,7 @@ proc balance_clock_skew {block clocks} {
             set reached $input_time
           } else {
             set kept 1
-            if {[llength [loads_of [[skew_output $inst] getNet]]] > 1} continue
+            if {[llength [skew_loads [[skew_output $inst] getNet]]] > 1} continue
             set delay [expr {[skew_pin_time [[skew_output $inst] getName] $clock] - $input_time - $above}]
             if {$reached - $delay < $floor} continue
             set reached [expr {$reached - $delay}]
