@@ -82,6 +82,8 @@ proc electrical_round {} {
 # and pin swaps found nothing to do. The resizer's own buffering stops with a segmentation fault on this
 # routed database, so the buffers are placed here, each at its driver's pin, and the placer moves them to legal sites.
 # The net keeps its name on the loads' side, so the extraction read in again gives the long wire to the buffer.
+# In final-20 the same register missed by 0.062 ns in sign-off behind an sg13g2_xor2_1 that drove 33 fF at 0.456 ns
+# of slew, which also raised the register's setup time to 0.463 ns, so nets from 0.35 ns of slew are buffered.
 proc buffer_slow_nets {margin slew_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -106,7 +108,7 @@ proc buffer_slow_nets {margin slew_limit} {
 
 # SETUP ROUNDS
 set margin 0.2
-buffer_slow_nets $margin 0.5
+buffer_slow_nets $margin 0.35
 electrical_round
 set worst [sta::worst_slack -corner slow -max]
 puts [format "Setup ECO, round 0: setup WNS %.3f ns on extracted wires" $worst]

@@ -138,6 +138,14 @@ A second round of the same balancing on the first round's routed and extracted e
 Its first run delayed clk_adc's outer cone by one step of the three that the A_CLK pins needed, which kept the pins from their own buffers (skew 0.628 ns).
 An early cone now takes buffers only where all its steps fit under the window's top (commit 173d957), and the second round then put three buffers ahead of the A_CLK pins.
 
+Macro clock pins and the read path.
+With the second round in place, the setup ECO ended at -0.101 ns on the flow's extraction, on the frame buffer's read path from macro 3 to ``u_frame_buffer.capture[5]`` (capture[3], [7], [9] and [57] between -0.04 and -0.10 ns).
+Macro 3's B_CLK came at 2.396 ns behind three delay cells, 0.18 ns after the capture registers' clock.
+The rule for macro clock pins stopped at the cell next to the pin, whose input arrived below the floor, and left the two above it.
+It now goes on up the chain and takes a single-load cell where the pin, less that cell's own delay, stays at or above the floor (commits a02f620 and 925ee2a).
+The rule also passed over any net with a load other than a macro pin, and the routing's antenna diodes sit on the frame buffer's B_CLK nets; they no longer count (commit cbe50cd).
+The second round then took one cell each off the B_CLK nets of macros 0 and 2 and of macros 1 and 3.
+
 .. list-table::
    :header-rows: 1
 
@@ -171,4 +179,9 @@ An early cone now takes buffers only where all its steps fit under the window's 
      - 2.437
      - 2.505, 0.435
      - 0.062 / 0.073 / 0.147
+   * - second round of cbe50cd
+     - 2.574 / 2.649
+     - 2.438
+     - 2.505, 0.435
+     - 0.061 / 0.072 / 0.147
 FINAL20_ROW

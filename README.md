@@ -105,11 +105,11 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make pictures` | `runs/layout.png` from the routed database and `runs/placement.png` with each unit in its own colour |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make sims` | clock controller sweep and four-state reset simulation |
-| `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make eco`, `make eco_shift`, `make eco_setup`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
+| `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make skew_eco`, `make eco`, `make eco_shift`, `make eco_setup`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
 | `make stage-timing STAGE=6_final` | timing and clock arrivals of a stage, one session a mode and corner |
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
 | `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
-| `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and 4,520 missing frames at both Doppler extremes (about 15 s a run, the two at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail |
+| `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and eight dropout runs (4,520 missing frames at both Doppler extremes inside a second and across the end of a 117,187-frame second, 4,800 at the fast extreme where the fill timer lags a frame, inside a second and across the end of a 117,188-frame second, and 4,607 and 4,608 across the end of a 117,187-frame second at the slow extreme; about 10 s a run, four at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail, and `make dropout-limit-bound-bad` runs it without rule 1's 4,608-fill bound |
 | `make timing` | placed timing at the slow corner, one session a mode |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make coefficients` | regenerates the Farrow coefficient package and table |
