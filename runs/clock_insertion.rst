@@ -184,4 +184,13 @@ The second round then took one cell each off the B_CLK nets of macros 0 and 2 an
      - 2.438
      - 2.505, 0.435
      - 0.061 / 0.072 / 0.147
-FINAL20_ROW
+   * - final (clock check in signoff-14)
+     - 2.573 / 2.657
+     - 2.433
+     - 2.500, 0.430
+     - 0.071 / 0.083 / 0.167
+
+On final-20 the own clock check passes all 18 lines, the insertion cap included, which final-19 missed (2.738 / 2.817 ns).
+The gate clones of attempt 3 were not needed and were not laid out.
+The tree stage already read clk_dsp's latest sink 0.19 ns earlier than final-19's (3.046 against 3.235 ns) on the new placement, and the first skew round alone met the cap (2.624 / 2.682 ns); the second round took it to 2.574 / 2.649 ns.
+Why the new placement gave the earlier tree was not looked into.

@@ -148,3 +148,27 @@ The main bench gained three checks with the issue (out_data held between pairs, 
 In signoff-12 the sign-off set mutant 29 (``u_loop_filter.proportional_delay`` never reset) aside by rule and drew another, which the main bench caught, so the release bar of 26 was met.
 In func-20, on the same RTL, it stayed a survivor.
 The set-aside analysis may not finish on a design of this size, so the bar at a release depends on that analysis and not on the bench.
+
+Issue 24's RTL
+--------------
+
+signoff-14 (final-20, 4f2830d) drew on the reconciler's new lines, among them ``rule_first || rule_next || rule_jump`` stuck at 0 (caught by the idle run) and mutant 92, the clear of the spare fill after 4,608 fills stuck at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules, main bench alone
+     - control, main bench alone
+     - with the gating bench
+     - set aside by rule
+   * - signoff-14 (final-20, 4f2830d)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 16 of 20 (80.0%); survivors 92, 99 and 101
+     - pass (28 of 30 and 17 of 20)
+     - 11, 18
+
+Mutant 92 keeps the spare fill until the next delivery, so after a dropout of 4,608 frames or more across the end of a 117,187-frame second, or a lagging fill timer across the end of a 117,188-frame second, the frame after the one replaced by zeros is delivered unflagged instead of re-based.
+The main bench has no dropout of that length.
+``make dropout-limit`` was run by hand on a copy of the RTL with that change: runs fast-117188-lag and slow-117187-4608 failed (FRAME_COUNT 0 late frames against 1, ERROR_COUNT 1 corrupt against 2), and the other six passed.
+The own bench is not part of the mutants check, so the mutant stands as a survivor there.

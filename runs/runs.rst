@@ -487,3 +487,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `clock insertion <clock_insertion.rst>`__: 91 gate clones, clk_dsp mean 2.788 ns and latest 3.110 ns at placement estimates (final-19 2.898 and 3.235)
+   * - final-20, first start
+     - 6820ca2 (the RTL of 7e37c31), clean clone, 4 early and 12 late threads
+     - detailed routing, stopped when the RTL changed again (082f4a6)
+     - -0.005 after the tree, -1.199 at global route
+     - -150.8 at global route
+     - -0.394 at global route
+     - 15
+     -
+     -
+     - the tree stage read clk_dsp at a mean of 2.898 ns and a latest sink of 3.255 ns
+   * - final-20
+     - 082f4a6 from the RTL to detailed routing (clean clone, 4 early and 12 late threads); cbe50cd from the clock ECO to the shift ECO; 4f2830d from the setup ECO on (run signoff-14)
+     - every stage from the RTL, on the RTL of issue 24
+     - +0.063 after the tree, -1.260 at global route, -0.381 before the timing ECO, -0.044 after the shift ECO, +0.079 after the setup ECO's 20 buffers (extracted, the new nets not), +0.053 in signoff-14
+     - 0 in signoff-14
+     - +0.013 in signoff-14 (func fast)
+     - 51 (Metal2 3, Metal3 28, Metal4 6, Metal5 14)
+     - 0
+     - 965,704 final (sign-off figure cell_area_um2)
+     - `clock insertion <clock_insertion.rst>`__: clk_dsp latest sink 2.574 ns (func) and 2.649 ns (shift) after the second skew round; four earlier runs of the late stages (afa04f7, 173d957, a02f620, 925ee2a) were stopped and run again from the clock ECO, and signoff-13 was stopped after its slack check
+   * - signoff-13
+     - cbe50cd, the clone of final-20 before the setup ECO's change
+     - sign-off, stopped after its slack check
+     - -0.062 (func and capture, slow; u_lane0.g_component[0].g_branch[2].partial[35], 1 of 7,016 endpoints)
+     -
+     -
+     -
+     -
+     -
+     - the setup ECO buffered nets only from 0.5 ns of slew; the last gate drove 33 fF at 0.456 ns (4f2830d)

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Seven whole runs of ``make signoff`` have reached a verdict, and signoff-10 ran the same steps side by side.
+Eight whole runs of ``make signoff`` have reached a verdict, and signoff-10 ran the same steps side by side.
 Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff``, and in signoff-9 to signoff-11 beside the hand-off and own checks (below; from 9660ec5 ``make signoff`` runs them so).
 
 .. list-table::
@@ -69,7 +69,19 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - final-19 (`clock insertion <clock_insertion.rst>`__)
      - **SIGNOFF PASS**, 28 checks pass (DRC in 1,518 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 26 of 30, power 75.1 mW, IR 0.10%; lock, frozen, rebuilt, levels, faults and record not applicable, the lock because the clone had no lock copy to compare with), record written (`console <signoff-12.txt>`__, the lock's line left out); ``make signoff`` ended with status 1 on the own clock check (insertion and clk_cfg gap, in ``signoff/pending``) and the scan shift check (fixed in bf74c06 and passed on the same netlist)
 
-``runs/signoff.csv`` holds the figures recorded by signoff-12, and `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+   * - signoff-13
+     - cbe50cd
+     - clean clone of 6820ca2 placed beside the lock copy (so the lock check applied), every stage from the RTL, fast-forwarded as the RTL and the scripts changed (082f4a6 from synthesis, afa04f7 from its new second skew round, 173d957, a02f620, 925ee2a and cbe50cd from the clock ECO on), then ``make signoff SIGNOFF_FLAGS=--record THREADS=11``, stopped after its slack check
+     - final-20 before the setup ECO's change
+     - stopped: slack fails (setup -0.062 ns at one endpoint, ``u_lane0.g_component[0].g_branch[2].partial[35]``, func and capture); the checks that had ended before it passed (`console <signoff-13.txt>`__)
+   * - signoff-14
+     - 4f2830d
+     - the same clone fast-forwarded to 4f2830d (setup ECO and every stage after it), then ``make signoff SIGNOFF_FLAGS=--record THREADS=11``
+     - final-20 (`clock insertion <clock_insertion.rst>`__)
+     - **SIGNOFF PASS**, 29 checks pass (DRC in 1,454 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 25 of 30 and 16 of 20, power 74.4 mW, IR 0.09%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-14.txt>`__); ``make signoff`` ended with status 0, every own check passing and every bad case failing
+
+``runs/signoff.csv`` holds the figures recorded by signoff-14, and `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+signoff-14's sign-off step took 33 minutes, most of it in DRC (1,454 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4; the clone's flow took 24 minutes from the RTL through detailed routing (4 threads to the global route, 12 after it), and the stages from the clock ECO on took 35 to 45 minutes each time they ran.
 signoff-12's sign-off step took 36 minutes, most of it in DRC (1,518 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4.
 signoff-11's sign-off step took 56 minutes, most of it in DRC (3,380 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4; the clone's flow took 2 hours 6 minutes from the RTL to the shift ECO's extraction on 4 threads to placement and 12 after it, and the setup ECO, antenna stage, finish and GDS 58 minutes more.
 signoff-10's sign-off step took 64 minutes, most of it in DRC (3,849 s, clean, density not checked), on 11 cores beside the own checks.
@@ -123,6 +135,37 @@ Checks
      - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
 The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
+
+Timing of signoff-14
+--------------------
+
+Worst slack in ns (final-20, 4f2830d), read from the sign-off's setup and hold reports; no endpoint misses in any mode or corner.
+The worst setup path at the slow corner runs from the frame buffer's macro 2 to ``u_frame_buffer.capture[57]``, and the worst hold path at the fast corner from ``u_event_log.macro_data[53]`` into the event log macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func and capture
+     - +0.053
+     - +2.754
+     - +3.165
+     - +0.133
+     - +0.070
+     - +0.013
+   * - shift
+     - +16.603
+     - +19.071
+     - +20.459
+     - +0.133
+     - +0.070
+     - +0.013
 
 Timing of signoff-12
 --------------------

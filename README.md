@@ -7,84 +7,89 @@ The chip carries four copies, one per band and polarization.
 
 ![Routed layout](runs/layout.png)
 
-The picture is layout final-19, the routed block of run signoff-12 (a clean clone built every stage from the RTL, and the same clone, fast-forwarded to 7348183, built the clock ECO and the stages after it again), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
-[runs/placement.png](runs/placement.png) is final-19's placement after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
+The picture is layout final-20, the routed block of run signoff-14 (a clean clone built every stage from the RTL, and the same clone, fast-forwarded to cbe50cd and to 4f2830d, built the clock ECO and the setup ECO and the stages after them again), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
+[runs/placement.png](runs/placement.png) is final-20's placement after the tree stage, drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the integration notes with the hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL of issue 20 (out_data held between passes, the pass counters at a STOP-and-ARM start, the AXI readies in a clk_dsp reset, the header queue across a clk_adc reset, and a fill timer of 7/64 cycle a frame) was laid out again as final-19 and signed off at `drfe` in run signoff-12: **SIGNOFF PASS**, 28 checks passing (lock, frozen, rebuilt, levels, faults and record not applicable), recorded in `runs/signoff.csv`.
-Setup is met at +0.131 ns (slow corner, func and capture) and hold at +0.024 ns (fast corner) in every mode and corner; electrical (28 of 28), clocks (27 of 27), antenna, DRC, LVS and the rest pass.
-`make signoff` ran the hand-off views and the own checks beside it and ended with status 1, for two reasons.
-The own clock check fails 5 of its 18 lines, two misses listed in `signoff/pending` with their figures.
-The scan shift check failed too, because its bench took the header queue's registers, which have no reset since this change, to start at 0; after its fix (bf74c06) it passed on the same netlist, and its bad case still fails.
+Issue 24 changed the reconciler and the clock tree together.
+A fill numbered 117,187 that stands in for frame 0 of a 117,187-frame second is now a spare fill, under which rule 1 takes the next header with ``d = 1`` (below 4,608 fills), so a dropout across the end of a second of either length costs only the missing frames ([doc/interface.rst](doc/interface.rst), Frame index rules and Fills).
+The clock ECO now trims clk_cfg's scan delay chain with its port chain, a second skew round (`skew_eco`) balances the first round's routed edits, and the rule for macro clock pins reaches further up their delay chains.
+The block was laid out again from the RTL as final-20 and signed off at `drfe` in run signoff-14: **SIGNOFF PASS**, 29 checks passing (frozen, rebuilt, levels, faults and record not applicable), recorded in `runs/signoff.csv`.
+Setup is met at +0.053 ns (slow corner, func and capture) and hold at +0.013 ns (fast corner) in every mode and corner; electrical (28 of 28), clocks (27 of 27), antenna, DRC, LVS and the rest pass.
+`make signoff` ran the hand-off views and the own checks beside it and ended with status 0: every own check passed, the clock check on all 18 lines, and every bad case failed.
 
-- **Clock insertion (miss).** The latest clk_dsp sink is at 2.738 ns in func and capture and 2.817 ns in shift at the slow corner, against the 2.7 ns cap. The check now judges the latest sink, not the mean (which is 2.527 ns). The hand-off models of the same database give 2.681 ns in func, since they take an ideal edge at the port where the block's constraints put an `sg13g2_buf_4` ahead of it; counted from the port with that driver, the latest sink is at 2.710 ns. Three attempts are recorded in [runs/clock_insertion.rst](runs/clock_insertion.rst): a window top in the clock ECO, repeaters on scan_clk's branches, and smaller clock-gate clones at the tree stage (tried on the tree alone, about 0.1 ns, not laid out).
-- **clk_cfg against clk_dsp in shift and capture (regression).** clk_cfg's mean comes 0.361 and 0.440 ns after clk_dsp's in shift and capture, against 0.3 ns (final-18: 0.175 and 0.156 ns), because this change put a scan_clk repeater on clk_cfg's short branch too. In func the gap is -0.019 ns.
+- **Clock insertion (met).** The latest clk_dsp sink is at 2.573 ns in func and capture and 2.657 ns in shift at the slow corner, under the 2.7 ns cap that final-19 missed (2.738 and 2.817 ns). The record is [runs/clock_insertion.rst](runs/clock_insertion.rst).
+- **clk_cfg against clk_dsp (met).** clk_cfg's mean comes 0.071, 0.083 and 0.167 ns after clk_dsp's in func, shift and capture, against 0.3 ns. The regression of final-19 (0.361 and 0.440 ns) came from the clock ECO's trim, which took delay off the func path only, and not from the scan_clk repeater, which stays.
+- **Mutants.** The main bench alone caught 25 of 30 over all modules (83.3%, a release needs 26) and 16 of 20 in control logic. Mutant 92, the spare fill kept past 4,608 fills, survives the main bench, which has no dropout that long; `make dropout-limit` fails on exactly that change (runs fast-117188-lag and slow-117187-4608, on a copy of the RTL with the mutation made by hand).
 
-Every other own check passed and each failed on its bad case (results below, with the run that each figure comes from).
-**Release 1.0** is unchanged: it was made from final-10, and `signoff run signoff/drfe.toml --release` on it ended **SIGNOFF FAIL** (console in [runs/release-1.0.txt](runs/release-1.0.txt)). No release has been made since. At a release the mutants check counts the main bench alone, which caught 26 of 30 in signoff-12 and 25 of 30 in an earlier run of the same RTL, against 26 ([runs/mutants.rst](runs/mutants.rst)).
+signoff-13, on the same layout before the setup ECO's last change, was stopped after its slack check failed by 0.062 ns on one Farrow lane 0 register; the setup ECO now buffers nets from 0.35 ns of slew ([runs/signoff.rst](runs/signoff.rst)).
+**Release 1.0** is unchanged: it was made from final-10, and `signoff run signoff/drfe.toml --release` on it ended **SIGNOFF FAIL** (console in [runs/release-1.0.txt](runs/release-1.0.txt)). No release has been made since.
 The hand-off views are built by `make handoff` (into `build/handoff/`, after the flow) and read back by `make handoff-timing-check` and `make handoff-lef-check`; [doc/integration.rst](doc/integration.rst) describes them for chip integration.
-Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst), the mutants in [runs/mutants.rst](runs/mutants.rst) and the insertion cap in [runs/clock_insertion.rst](runs/clock_insertion.rst).
-No ECO script or metal patch of an earlier layout is left outside the flow: final-19 was built by the flow's own stages from the RTL.
+Runs are listed in [runs/runs.rst](runs/runs.rst), the layout runs in [runs/layout.rst](runs/layout.rst), the whole runs in [runs/signoff.rst](runs/signoff.rst), the mutants in [runs/mutants.rst](runs/mutants.rst) and the clock tree's insertion and gaps in [runs/clock_insertion.rst](runs/clock_insertion.rst).
+No ECO script or metal patch of an earlier layout is left outside the flow: final-20 was built by the flow's own stages from the RTL.
 
 ## Targets and results
 
-Figures are from run signoff-12 (commit 7348183, layout final-19) and the own checks that `make signoff` ran beside it on the same database, unless a row names another run.
+Figures are from run signoff-14 (commit 4f2830d, layout final-20) and the own checks that `make signoff` ran beside it on the same database, unless a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-12 |
-| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-12 |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-12 |
-| bench runs passing on both netlists from four starts | all | 12 of 12 on each (gatesim 24 of 24 items) | signoff-12 |
-| RTL lines and branches covered | at least 90% each | 99.5% and 98.7% | signoff-12 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 29 / 18 with the gating bench; 26 / 17 by the main bench alone (86.7% and 85.0%), which binds at a release, because the sign-off set survivor 29 aside by rule this time; the function run of the same RTL earlier (run func-20) kept it and read 25 of 30 ([runs/mutants.rst](runs/mutants.rst)) | signoff-12 |
-| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,858 | signoff-12 |
-| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.17% | signoff-12 (goals), floorplan check |
-| global route overflow | 0 | 19 (Metal2 1, Metal3 13, Metal5 5) after the global-route stage's second route, left to the detailed router, which finished with no marker: **miss** at global route | final-19 |
-| placed setup WNS, slow corner, maximum RC, ideal clocks, func | at least 0 | -0.189 ns; -0.291 ns after the tree's repair | final-19 |
-| setup WNS after routing, flow's extraction at maximum RC, func | 0 | -0.164 ns after the clock ECO, -0.102 ns after the shift ECO, +0.089 ns after the setup ECO's buffers at 12 slow nets and +0.205 ns after its third sizing round | final-19 |
-| setup WNS, slow corner, func / capture / shift | 0 | +0.131 / +0.131 / +16.211 ns, TNS 0 | signoff-12 |
-| hold WNS, every mode and corner | 0 | +0.024 ns (func and capture, fast); shift fast +0.024 ns | signoff-12 |
-| clock insertion, slow, latest sink, clk_dsp / clk_adc (worst mode) | at most 2.7 ns | **2.817** (shift; 2.738 in func) / 2.388 ns: **miss** on clk_dsp ([runs/clock_insertion.rst](runs/clock_insertion.rst)) | clock-check on final-19 in signoff-12 |
-| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.501 / 0.433 / 0.393 ns | clock-check on final-19 in signoff-12 |
-| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | -0.019 / **0.361** / **0.440** ns: **miss** in shift and capture | clock-check on final-19 in signoff-12 |
-| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.229 ns against 0.595 ns at slow; no pin over 150 ps at typical (clocks 27 of 27 items) | clock-check and signoff-12 |
-| slew, capacitance and fanout | Liberty and SDC limits | no miss at any corner (28 of 28 items) | signoff-12 |
-| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in signoff-12 |
-| frame path across a clk_adc reset that races a header take; a 4,520-frame dropout at both Doppler extremes | no false log entry; every slot filled, no frame lost | pass: no entry from a cleared queue word, and 4,520 fills with every frame kept at both extremes; each fails with its mend undone (`-bad` targets) | `make adc-reset-race`, `make dropout-limit` in signoff-12 |
-| idle standard-cell power | at most 15% of full load | 6.8% (5.95 mW against 87.71 mW, typical corner) | idle-power on final-19 in signoff-12 |
-| power, sign-off workload | (reported) | 75.1 mW | signoff-12 |
-| static IR drop per rail | at most 3% | 0.10% (VSS, 1.18 mV; VDD 1.06 mV) with every TopMetal1 strap fed; 0.116% (VDD) and 0.122% (VSS, 1.46 mV) with supply only at assumed TopMetal2 crossings | signoff-12; ir-crossings on final-19 in signoff-12 |
-| DRC / LVS | clean | clean (main and extra rules, 1,518 s, density not checked) / clean (12 of 12) | signoff-12 |
-| antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-12 |
-| scan shift through 16 chains on the final netlist | pass | pass (6,442 registers, 127 to 424 a chain) after the check's fix for registers without a reset (bf74c06), run again on the same netlist; it failed inside `make signoff` before the fix | scan-shift on final-19 in signoff-12 |
-| TopMetal2 spacing | no violation | 0 violations | topmetal2-check on final-19 in signoff-12 |
-| crossings, structure | listed, clean | pass | signoff-12 |
-| hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass, every model arc within 20 ps of flat timing under the model's conditions ([runs/handoff.rst](runs/handoff.rst), final-19); pass, no LEF mismatch against the database and GDS | handoff checks on final-19 in signoff-12 |
+| output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-14 |
+| loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-14 |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-14 |
+| bench runs passing on both netlists from four starts | all | 12 of 12 on each (gatesim 24 of 24 items) | signoff-14 |
+| RTL lines and branches covered | at least 90% each | 99.5% and 98.7% | signoff-14 |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 17 with the gating bench; 25 / 16 by the main bench alone (83.3% and 80.0%), which binds at a release: survivors 29 and 31 (registers that every reset's restart clears) and, in control logic, 92 (the spare fill kept past 4,608 fills), 99 and 101 ([runs/mutants.rst](runs/mutants.rst)) | signoff-14 |
+| synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,840 | signoff-14 |
+| die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.18% | signoff-14 (goals), floorplan check |
+| global route overflow | 0 | 51 (Metal2 3, Metal3 28, Metal4 6, Metal5 14) after the global-route stage's second route, left to the detailed router, which finished with no marker: **miss** at global route | final-20 |
+| setup WNS after the tree stage, slow corner, maximum RC, func | at least 0 | +0.063 ns | final-20 |
+| setup WNS after routing, flow's extraction at maximum RC, func | 0 | -0.381 ns before the timing ECO, -0.044 ns after the shift ECO, +0.079 ns after the setup ECO's buffers at 20 slow nets (their nets not yet extracted) | final-20 |
+| setup WNS, slow corner, func / capture / shift | 0 | +0.053 / +0.053 / +16.603 ns, TNS 0 | signoff-14 |
+| hold WNS, every mode and corner | 0 | +0.013 ns (fast, every mode) | signoff-14 |
+| clock insertion, slow, latest sink, clk_dsp / clk_adc (worst mode) | at most 2.7 ns | 2.657 (shift; 2.573 in func) / 2.544 ns (shift) ([runs/clock_insertion.rst](runs/clock_insertion.rst)) | clock-check on final-20 in signoff-14 |
+| clock skew, slow, clk_dsp / clk_adc / clk_cfg (worst mode) | at most 0.6 ns | 0.509 / 0.430 / 0.347 ns | clock-check on final-20 in signoff-14 |
+| clk_cfg mean arrival against clk_dsp's, slow, func / shift / capture | within 0.3 ns | 0.071 / 0.083 / 0.167 ns | clock-check on final-20 in signoff-14 |
+| clock-pin slew | Liberty limit (own check); 150 ps at typical (sign-off) | worst 0.207 ns against 0.595 ns at slow; no pin over 150 ps at typical (clocks 27 of 27 items) | clock-check and signoff-14 |
+| slew, capacitance and fanout | Liberty and SDC limits | no miss at any corner (28 of 28 items) | signoff-14 |
+| clock controller: exactly two full fast-clock pulses per capture, none in shift or at mode changes | 0 violations | clk_dsp and clk_adc each: 160 captures over 16 phases and 64 sequences, 320 of 320 capture pulses, 0 violations | `make sims` in signoff-14 |
+| frame path across a clk_adc reset that races a header take; dropouts at both Doppler extremes | no false log entry; every slot filled, no frame lost up to the limits of the interface specification (Fills) | pass: no entry from a cleared queue word; 4,520 missing frames inside a second and across the end of a 117,187-frame second keep every frame at both extremes; 4,800 (fast, fill timer lagging) and 4,608 (slow, across a 117,187-frame end) lose the first frame after and re-base the next, as specified; each fails with its mend undone (`-bad` targets, `dropout-limit-bound-bad`) | `make adc-reset-race`, `make dropout-limit` in signoff-14 |
+| dropout of frames 0 and 1, and of 19 frames, after seconds of 117,187 and 117,188 frames | every slot filled, the first frame after delivered without a flag | pass in the main bench's missing_frames and corrupt_headers runs; failed on the RTL before the mend | signoff-14 (bench) |
+| idle standard-cell power | at most 15% of full load | 6.5% (5.60 mW against 86.82 mW, typical corner) | idle-power on final-20 in signoff-14 |
+| power, sign-off workload | (reported) | 74.4 mW | signoff-14 |
+| static IR drop per rail | at most 3% | 0.09% (VSS, 1.03 mV; VDD 0.98 mV) with every TopMetal1 strap fed; 0.101% (VDD, 1.21 mV) and 0.109% (VSS, 1.31 mV) with supply only at assumed TopMetal2 crossings | signoff-14; ir-crossings on final-20 in signoff-14 |
+| DRC / LVS | clean | clean (main and extra rules, 1,454 s, density not checked) / clean (12 of 12) | signoff-14 |
+| antenna, routing (opens, shorts, router markers) | clean | clean / clean | signoff-14 |
+| scan shift through 16 chains on the final netlist | pass | pass (6,456 registers, 127 to 429 a chain) | scan-shift on final-20 in signoff-14 |
+| TopMetal2 spacing | no violation | 0 violations | topmetal2-check on final-20 in signoff-14 |
+| crossings, structure | listed, clean | pass | signoff-14 |
+| hand-off models against flat timing; LEF against database and GDS | within 20 ps; consistent | pass, every model arc within 20 ps of flat timing under the model's conditions ([runs/handoff.rst](runs/handoff.rst), final-20); pass, no LEF mismatch against the database and GDS | handoff checks on final-20 in signoff-14 |
 
 ## What is closed and what is open
 
 Closed:
-- Sign-off at `drfe`: **SIGNOFF PASS**, 28 checks passing (lock, frozen, rebuilt, levels, faults and record not applicable) in run signoff-12 on final-19, with `runs/signoff.csv` recorded.
-- Issue 20's RTL faults, each with a test that failed before the mend and passes after it: out_data now changes only with a delivered pair (the bench's out_data check), the pass counters drop the old pass's last events (pass_idle_pass's STOP-and-ARM starts), the AXI readies fall within the reset bound of a clk_dsp reset and an access they left is not answered (the resets run's ready check), the header queue keeps its entries through a clk_adc reset (`make adc-reset-race`, with its bad case), and a dropout of 4,520 frames keeps every frame at both Doppler extremes (`make dropout-limit`, with its bad case).
-- Issue 21's document changes to the interface specification, the specification and the integration notes.
+- Sign-off at `drfe`: **SIGNOFF PASS**, 29 checks passing (frozen, rebuilt, levels, faults and record not applicable) in run signoff-14 on final-20, with `runs/signoff.csv` recorded.
+- Issue 24: the spare fill of rule 1 in the RTL, the reference model and the interface specification, with tests in the main bench (dropouts of frames 0 and 1 and of 19 frames after seconds of both lengths, failing on the RTL before the mend) and in `make dropout-limit`; clk_cfg's gap within 0.3 ns in every mode on the new layout.
+- The 2.7 ns insertion cap on clk_dsp and clk_adc in every mode at the slow corner (2.657 ns at worst), which final-19 missed.
+- Issue 20's RTL faults and issue 21's document changes, each with its test (see their records in the commit history and [runs/mutants.rst](runs/mutants.rst)).
 - RTL of every unit at full size, all seven macros, scan ports in the RTL.
 - Reference model and a twelve-run self-checking bench that passes on the RTL and both netlists; coverage in CI.
-- A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches five more mutants.
+- A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches mutants that show at no port.
 - The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes, timed at sign-off's parasitic corners throughout.
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
 Open:
-- Clock insertion: clk_dsp's latest sink misses the 2.7 ns cap (2.738 ns in func, 2.817 ns in shift), in `signoff/pending`. Its tree has about 1.0 ns before the trunk starts (three gating cells and the port's wire) and three or four levels under each large clock gate; the clock ECO cannot take off the last delay cells without dropping early sinks of the same cones below its floor, and shift adds 0.08 ns on scan_clk's path. Clock-gate clones of at most 64 registers took about 0.1 ns off at the tree stage (run e3), not yet laid out ([runs/clock_insertion.rst](runs/clock_insertion.rst)).
-- clk_cfg's gap to clk_dsp in shift and capture (0.361 and 0.440 ns against 0.3 ns), in `signoff/pending`: a regression of this change, from the scan_clk repeater on clk_cfg's short branch; the repeater belongs on the two long branches only, which changes the tree stage.
-- Mutants at a release: the main bench alone caught 26 of 30 in signoff-12 and 25 of 30 in the function run of the same RTL, against 26. It depends on whether the sign-off's analysis sets the lost-reset mutant of `proportional_delay` aside in time. That mutant and the one of `queue_write` are cleared by the restart that every reset asserts before anything reads them, so no run at the ports can catch them; the gating mutants show at no port, and a probe inside the design fails the design check, so only the extra gating bench catches them ([runs/mutants.rst](runs/mutants.rst)).
-- No release has been made from final-19; release 1.0 (final-10) stands, with its failed release run.
-- Global route ends with an overflow of 19 (Metal2 1, Metal3 13, Metal5 5), left to the detailed router, which finishes with no marker.
-- The setup ECO times its new buffers' nets without parasitics until they are routed, so its last figure (+0.205 ns) is an estimate; the sign-off read +0.131 ns.
-- The reference model disagrees with the RTL in two cases that no bench run reaches: PPS_FRAME for a frame replaced by zeros (the model gives the header's own number, the RTL the frame number of `E`), and a fill after a header whose frame number is 117,188 or more (the model counts modulo 117,188, the RTL modulo 2^17). The interface specification now states the RTL's behaviour.
+- Mutants at a release: the main bench alone caught 25 of 30 in signoff-14, against 26. Survivors 29 (`proportional_delay`) and 31 (`queue_write`) are registers that the restart of every reset clears before anything reads them, so no run at the ports can catch them. In control logic (16 of 20, above the 14 needed) mutant 92 keeps the spare fill past 4,608 fills; the main bench has no dropout that long, and `make dropout-limit` fails on that change but does not count in the mutants check ([runs/mutants.rst](runs/mutants.rst)).
+- Beyond 4,608 missing frames a dropout across the end of a 117,187-frame second costs the first frame after it at either Doppler extreme, since a lagging fill timer leaves the same index difference there (interface specification, Fills).
+- A stream that pauses for more than 16 cycles after frame 117,186 of a 117,187-frame second gets a fill numbered 117,187, and the delayed frame 0 then has `d = 0` and is delivered rather than dropped as late (interface specification, Fills), so the stream carries one unflagged frame of zeros too many. This was found by reading the model and its rules; no bench run has it, and the RTL follows the same rules. It is older than issue 24's change.
+- Hold is met by +0.013 ns at the fast corner (signoff-14), with the flow's hold margin of 0.05 ns spent by routing.
+- No release has been made from final-20; release 1.0 (final-10) stands, with its failed release run.
+- Global route ends with an overflow of 51 (Metal2 3, Metal3 28, Metal4 6, Metal5 14), left to the detailed router, which finishes with no marker.
+- The setup ECO times its new buffers' nets without parasitics until they are routed, so its last figure (+0.079 ns) is an estimate; the sign-off read +0.053 ns.
+- The reference model disagrees with the RTL in two cases that no bench run reaches: PPS_FRAME for a frame replaced by zeros (the model gives the header's own number, the RTL the frame number of `E`), and a fill after a header whose frame number is 117,188 or more (the model counts modulo 117,188, the RTL modulo 2^17). The interface specification states the RTL's behaviour.
 - The grid has no Metal5 straps over the standard-cell rows, because pdngen refuses Metal5 parallel to the Metal1 rails (PDN-0179). The IR drop with every strap fed says little about the grid; `make ir-crossings` gives the drop with supply only at assumed TopMetal2 crossings ([doc/integration.rst](doc/integration.rst)). DRC did not check density.
 - `flow/repair.tcl` still holds `upsize_overloaded_drivers`, which no stage calls.
 
