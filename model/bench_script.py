@@ -83,6 +83,7 @@ class Builder:
         self.passes = 0
         self.watchdog = 0
         self.open_ends = set()     # passes whose STOP may meet a header or fill on either side
+        self.reader_turn = None    # most cycles of take and turn between units that the run allows
 
     # TIME HELPERS
 

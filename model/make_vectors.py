@@ -20,7 +20,9 @@ class Expected:
     def __init__(self, builder, end_cycle):
         self.builder = builder
         self.run = builder.run_description(end_cycle)
-        self.results = [System(self.run, timing).simulate() for timing in VARIANTS]
+        self.timings = [timing for timing in VARIANTS if builder.reader_turn is None
+                        or timing.take + timing.turn <= builder.reader_turn]
+        self.results = [System(self.run, timing).simulate() for timing in self.timings]
         self.nominal = self.results[0]
         self.check_latency_independence()
         self.segments = self.output_segments()
@@ -53,13 +55,13 @@ class Expected:
 
     def check_latency_independence(self):
         base = self.nominal
-        base_timing = VARIANTS[0]
+        base_timing = self.timings[0]
         unit_cuts, log_cuts = self.open_end_cuts()
 
         def common_log(result):
             return [item for item in result.log if item[0] not in log_cuts or item[1] < log_cuts[item[0]]]
 
-        for result, timing in zip(self.results[1:], VARIANTS[1:]):
+        for result, timing in zip(self.results[1:], self.timings[1:]):
             if len(result.segments) != len(base.segments):
                 self.fail(f"segment count {len(result.segments)} vs {len(base.segments)} with {timing}")
             if [d[1] for d in result.drops] != [d[1] for d in base.drops]:
