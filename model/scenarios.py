@@ -417,12 +417,87 @@ def missing_frames():
     return b, b.cursor + 100
 
 
+def spare_fill_pass(b, pass_number, seconds, seed):
+    """A dropout of FILL_BOUND frames from frame 0 of a second after one of 117,187 frames, with clk_adc at
+    8,334 ps around it."""
+    pattern = [6, FILL_BOUND]
+    tail = 6
+    plan = planned_units(seconds, 117180, pattern, tail)
+    units = len(plan)
+    spare = next(n for n, (kind, number) in enumerate(plan) if kind == "fill" and number == LAST_NUMBER)
+    after = spare + FILL_BOUND
+
+    # The lanes step 2.45 samples a pair, so that 59 segments of at most 65,535 pairs reach the last frame.
+    pairs = int((units * 2 * PAYLOAD_WORDS - 1500) / 2.45)
+    segments = []
+    while len(segments) * 65535 < pairs:
+        length = min(65535, pairs - len(segments) * 65535)
+        segments.append((length, frac(0.45), 0, 0, frac(0.15 * len(segments)), frac(2e-5)))
+    b.load_segments(segments + [(0,)])
+    b.write(LOOP_GAIN, 8 | 1 << 8)
+    start = b.cursor + 300
+    b.arm(start)
+    source = FrameSource(seed=seed, seconds=seconds, number=117180)
+    b.adc_wait(start - 900)
+    send_frames(b, source, 1 + pattern[0])
+
+    # The bench sets clk_adc in whole picoseconds, so the dropout runs at 8,334 ps (1.2e-4 slow) only for as long
+    # as it takes the frame after it to arrive 1e-4 slow from the last header, and at 8,333 ps before that.
+    # At 1.2e-4 throughout, the fill timer would run ahead of the stream.
+    slow = round((FILL_BOUND + 1) * FRAME * b.dsp_period * 1e-4) - FRAME
+    for _ in range(FILL_BOUND):
+        source.advance()
+    b.adc_set_period(8333)
+    b.adc_idle(FRAME * FILL_BOUND - slow)
+    b.adc_set_period(8334)
+    b.adc_idle(slow)
+    send_frames(b, source, tail)
+
+    # the first entries before the ring overwrites them
+    b.wait(start + 20 * FRAME)
+    b.expect_log(0, [(number, {kind} & {"fill"}) for kind, number in plan[:spare + 3]])
+
+    end = start + (units + 3) * FRAME
+    b.wait(end)
+    b.read(STATUS, 0, 0x7)
+    b.pair_count()
+    b.pass_counts(pass_number)
+    b.check_log(pass_number, units - 250, None, planned=250)
+
+    # SPECIFICATION CHECKS
+    # After FILL_BOUND fills the spare fill no longer stands: the first header is dropped as corrupt and
+    # replaced by zeros, and the next one is re-based.
+    b.read(LOG_COUNT, units)
+    b.read(FRAME_COUNT, FILL_BOUND | 1 << 16)
+    b.read(ERROR_COUNT, 2)
+    flags = [{"fill"}, {"fill"}, {"corrupt"}, {"late", "corrupt"}, set(), set()]
+    b.expect_log(after - 2, [(plan[n][1], flag) for n, flag in zip(range(after - 2, after + 4), flags)])
+
+    def spare_ends(expected):
+        log = [unit for p, _, _, unit in expected.nominal.log if p == pass_number]
+        got = [(unit.kind, unit.number) for unit in log]
+        want = list(plan)
+        want[after] = ("zero", plan[after][1])
+        if got != want:
+            n = next((n for n, (a, c) in enumerate(zip(got, want)) if a != c), min(len(got), len(want)))
+            expected.fail(f"pass {pass_number}: unit {n} is {got[n:n + 2]}, the interface gives {want[n:n + 2]}")
+        late = [n for n, unit in enumerate(log) if unit.flags["late"]]
+        corrupt = [n for n, unit in enumerate(log) if unit.flags["corrupt"]]
+        if late != [after + 1] or corrupt != [after, after + 1]:
+            expected.fail(f"pass {pass_number}: late {late} and corrupt {corrupt} around unit {after}")
+    b.checks.append(spare_ends)
+
+
 def long_dropout():
     b = Builder("long_dropout", adc_period_ps=8332, adc_phase_ps=5123, sta_start=0x0000_0300_0000_002A, seed=42)
+    # A fill every 1,024 cycles through a dropout of 4,608 frames leaves the reader at most 9 cycles of take and
+    # turn, so the model's slowest reader timing is left out of this run.
+    b.reader_turn = 9
     prologue(b)
     missing_pass(b, 0, [5, 80], 4, 42)
     b.adc_set_period(8334)
     missing_pass(b, 1, [5, 200, 6, 48], 3, 44)
+    spare_fill_pass(b, 2, 2046, 46)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
