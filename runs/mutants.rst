@@ -167,8 +167,17 @@ signoff-14 (final-20, 4f2830d) drew on the reconciler's new lines, among them ``
      - 16 of 20 (80.0%); survivors 92, 99 and 101
      - pass (28 of 30 and 17 of 20)
      - 11, 18
+   * - func-24 (835df26 on final-20's netlists, ``signoff run --only lock,design,bench,coverage,mutants,gatesim -j 12``)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101; 92 caught by long_dropout
+     - pass (28 of 30 and 18 of 20)
+     - 11, 18
 
 Mutant 92 keeps the spare fill until the next delivery, so after a dropout of 4,608 frames or more across the end of a 117,187-frame second, or a lagging fill timer across the end of a 117,188-frame second, the frame after the one replaced by zeros is delivered unflagged instead of re-based.
 The main bench has no dropout of that length.
 ``make dropout-limit`` was run by hand on a copy of the RTL with that change: runs fast-117188-lag and slow-117187-4608 failed (FRAME_COUNT 0 late frames against 1, ERROR_COUNT 1 corrupt against 2), and the other six passed.
-The own bench is not part of the mutants check, so the mutant stands as a survivor there.
+The own bench is not part of the mutants check, so the mutant stood as a survivor in signoff-14.
+The main bench's long_dropout run then gained a third pass (aaa0219): 4,608 missing frames from frame 0 of a second that follows a 117,187-frame second, with clk_adc 1e-4 slow at the frame after the dropout, and expectations from the specification (the spare fill in the log, the first frame after the dropout zeros and corrupt, the next re-based, FRAME_COUNT and ERROR_COUNT).
+It fails on a copy of the RTL with mutant 92's change (``read of 0x040 gave 0x00001200, expected 0x00011200``), and func-24 caught the mutant with it.
+The run's vectors now leave out the model's slowest timing setting (take 3 and turn 7 cycles a unit), under which the model's fills come every 1,025 cycles and lag about four frames after 4,600 of them; its first two passes are therefore checked against five model timings in place of six.
+The whole bench took 40 s in func-24 (18 s before), long_dropout about 20 s of it, and gatesim 1,408 s (433 s in signoff-14), long_dropout's final-netlist runs most of it.

@@ -517,3 +517,13 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - the setup ECO buffered nets only from 0.5 ns of slew; the last gate drove 33 fF at 0.456 ns (4f2830d)
+   * - func-24
+     - 835df26 (main with the bench's 4,608-frame dropout), in the clone of final-20, ``signoff run signoff/drfe.toml --only lock,design,bench,coverage,mutants,gatesim -j 12``
+     - function checks and gate-level simulation on final-20's netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants <mutants.rst>`__: all pass in 23.5 minutes; bench 40 s, gatesim 24 of 24 in 1,408 s; mutant 92 caught by long_dropout (25 of 30, 17 of 20 by the main bench alone)

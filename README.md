@@ -23,7 +23,7 @@ Setup is met at +0.053 ns (slow corner, func and capture) and hold at +0.013 ns 
 
 - **Clock insertion (met).** The latest clk_dsp sink is at 2.573 ns in func and capture and 2.657 ns in shift at the slow corner, under the 2.7 ns cap that final-19 missed (2.738 and 2.817 ns). The record is [runs/clock_insertion.rst](runs/clock_insertion.rst).
 - **clk_cfg against clk_dsp (met).** clk_cfg's mean comes 0.071, 0.083 and 0.167 ns after clk_dsp's in func, shift and capture, against 0.3 ns. The regression of final-19 (0.361 and 0.440 ns) came from the clock ECO's trim, which took delay off the func path only, and not from the scan_clk repeater, which stays.
-- **Mutants.** The main bench alone caught 25 of 30 over all modules (83.3%, a release needs 26) and 16 of 20 in control logic. Mutant 92, the spare fill kept past 4,608 fills, survives the main bench, which has no dropout that long; `make dropout-limit` fails on exactly that change (runs fast-117188-lag and slow-117187-4608, on a copy of the RTL with the mutation made by hand).
+- **Mutants.** In signoff-14 the main bench alone caught 25 of 30 over all modules (83.3%, a release needs 26) and 16 of 20 in control logic, where mutant 92 (the spare fill kept past 4,608 fills) survived. The main bench's long_dropout run then gained a 4,608-frame dropout across the end of a 117,187-frame second, and run func-24 (835df26, on final-20's netlists) caught mutant 92 with it: 25 of 30 and 17 of 20. The bench now takes about 40 s, and gatesim 1,408 s ([runs/mutants.rst](runs/mutants.rst)).
 
 signoff-13, on the same layout before the setup ECO's last change, was stopped after its slack check failed by 0.062 ns on one Farrow lane 0 register; the setup ECO now buffers nets from 0.35 ns of slew ([runs/signoff.rst](runs/signoff.rst)).
 **Release 1.0** is unchanged: it was made from final-10, and `signoff run signoff/drfe.toml --release` on it ended **SIGNOFF FAIL** (console in [runs/release-1.0.txt](runs/release-1.0.txt)). No release has been made since.
@@ -43,6 +43,7 @@ Figures are from run signoff-14 (commit 4f2830d, layout final-20) and the own ch
 | bench runs passing on both netlists from four starts | all | 12 of 12 on each (gatesim 24 of 24 items) | signoff-14 |
 | RTL lines and branches covered | at least 90% each | 99.5% and 98.7% | signoff-14 |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 17 with the gating bench; 25 / 16 by the main bench alone (83.3% and 80.0%), which binds at a release: survivors 29 and 31 (registers that every reset's restart clears) and, in control logic, 92 (the spare fill kept past 4,608 fills), 99 and 101 ([runs/mutants.rst](runs/mutants.rst)) | signoff-14 |
+| mutants after the bench's 4,608-frame dropout (aaa0219) | 26 of 30 / 14 of 20 | 28 / 18 with the gating bench; 25 / 17 by the main bench alone (83.3% and 85.0%); mutant 92 caught by long_dropout | func-24 (835df26, final-20's netlists) |
 | synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 46,840 | signoff-14 |
 | die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.18% | signoff-14 (goals), floorplan check |
 | global route overflow | 0 | 51 (Metal2 3, Metal3 28, Metal4 6, Metal5 14) after the global-route stage's second route, left to the detailed router, which finished with no marker: **miss** at global route | final-20 |
@@ -82,7 +83,8 @@ Closed:
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
 Open:
-- Mutants at a release: the main bench alone caught 25 of 30 in signoff-14, against 26. Survivors 29 (`proportional_delay`) and 31 (`queue_write`) are registers that the restart of every reset clears before anything reads them, so no run at the ports can catch them. In control logic (16 of 20, above the 14 needed) mutant 92 keeps the spare fill past 4,608 fills; the main bench has no dropout that long, and `make dropout-limit` fails on that change but does not count in the mutants check ([runs/mutants.rst](runs/mutants.rst)).
+- Mutants at a release: the main bench alone caught 25 of 30 in signoff-14 and func-24, against 26. Survivors 29 (`proportional_delay`) and 31 (`queue_write`) are registers that the restart of every reset clears before anything reads them, so no run at the ports can catch them ([runs/mutants.rst](runs/mutants.rst)).
+- The bench's long_dropout run now takes about 20 s, which brings the bench to its 40 s budget and gatesim to 1,408 s, and its vectors leave out the model's slowest timing setting, so its first two passes are checked against five model timings in place of six. `make vectors` takes about five minutes.
 - Beyond 4,608 missing frames a dropout across the end of a 117,187-frame second costs the first frame after it at either Doppler extreme, since a lagging fill timer leaves the same index difference there (interface specification, Fills).
 - A stream that pauses for more than 16 cycles after frame 117,186 of a 117,187-frame second gets a fill numbered 117,187, and the delayed frame 0 then has `d = 0` and is delivered rather than dropped as late (interface specification, Fills), so the stream carries one unflagged frame of zeros too many. This was found by reading the model and its rules; no bench run has it, and the RTL follows the same rules. It is older than issue 24's change.
 - Hold is met by +0.013 ns at the fast corner (signoff-14), with the flow's hold margin of 0.05 ns spent by routing.
