@@ -11,6 +11,7 @@ CUT_CYCLES = 64
 FILL_MARGIN = 16
 LAST_FRAME = 117187
 SPARE_FILL_LIMIT = 4608     # rule 1 takes d = 1 after a fill numbered LAST_FRAME below this many fills
+EARLY_MARGIN = 112          # a header this many cycles and (7 n >> 6) more before its frame time is early
 ID_VALUE = 0x44524645
 UNDELIVERED_PAIRS = 11     # last pairs made before a pass end or a data-path restart
 
@@ -252,6 +253,7 @@ class PushedFrame:
         self.first = written
         self.arrival = arrival
         self.free = free
+        self.early = False
         self.words = []
 
 
@@ -439,6 +441,10 @@ class System:
         seg = self.seg
         while self.pending_push and self.pending_push[0].arrival <= cycle:
             frame = self.pending_push.pop(0)
+            if not self.queue and self.last_taken is not None and self.fills:
+                # early after a fill: T < 1024 n - 112 - (7 n >> 6), n counting the next fill
+                n = self.fills + 1
+                frame.early = cycle - self.last_taken < 1024 * n - EARLY_MARGIN - (7 * n >> 6)
             self.queue.append(frame)
         written = self.written_view.at(cycle - t.to_dsp)
 
@@ -511,7 +517,9 @@ class System:
         else:
             d = signed(index - self.expected, 48)
             from_jump = signed(index - self.jump, 48) if self.jump is not None else None
-            if d == 0 or (d == 1 and (number <= 1 or (self.spare_fill and self.fills < SPARE_FILL_LIMIT))):
+            spare = self.spare_fill and self.fills < SPARE_FILL_LIMIT
+            spare_late = spare and frame.early and d == 0
+            if (d == 0 and not spare_late) or (d == 1 and (number <= 1 or spare)):
                 kind = "frame"
                 self.expected = (index + 1) & MASK48
                 self.jump = None
@@ -522,12 +530,14 @@ class System:
                 self.expected = (index + 1) & MASK48
                 self.jump = None
                 self.spare_fill = False
-            elif -4 <= d <= -1:
+            elif -4 <= d <= -1 or spare_late:
                 kind = "skip"
                 flags = flags_of(late=True, loss=frame.loss)
             else:
                 kind = "zero"
                 flags = flags_of(corrupt=True, loss=frame.loss)
+                if (self.expected % STRIDE) & 0x1FFFF == LAST_FRAME:
+                    self.spare_fill = True
                 self.expected = (self.expected + 1) & MASK48
                 self.jump = index
             if self.fills >= SPARE_FILL_LIMIT:

@@ -50,8 +50,9 @@ module drfe_timetag (
   logic [16:0]            expected_frame;
   logic [INDEX_WIDTH-1:0] jump;
   logic                   jump_set;
-  logic                   spare_fill;        // fill numbered 117,187 still standing
+  logic                   spare_fill;        // fill or zeros at index 117,187 still standing
   logic                   fill_many;         // 4,608 fills or more since the last header
+  logic                   header_early;      // the waiting header came early after a fill
   logic                   outcome_deliver;   // first header, rule 1 or 2
   logic                   outcome_rebase;    // rule 2
   logic                   outcome_late;      // rule 3
@@ -110,33 +111,54 @@ module drfe_timetag (
   logic [TIMER_WIDTH-1:0] remaining;
   logic [5:0]             fill_phase;  // 7 n mod 64
   logic [12:0]            fill_count;
+  logic [8:0]             fill_slack;  // 7 n >> 6
   logic                   fill_carry;
   logic                   timer_start;
+  logic                   early_now;
 
   assign fill_due = remaining[TIMER_WIDTH-1];
   assign fill_carry = fill_phase > 6'd56;
   assign fill_many = fill_count[12] && fill_count[9];
   assign timer_start = apply && !taken_fill;
+  // After a fill, a header is early when T < 1024 n - 112 - (7 n >> 6), that is when
+  // remaining >= 128 + 2 (7 n >> 6). Until a header's apply the count is still the old one.
+  assign early_now = !busy && (fill_count != '0) && !fill_due
+                     && (remaining[TIMER_WIDTH-2:0] >= (TIMER_WIDTH - 1)'(128) + (TIMER_WIDTH - 1)'({fill_slack, 1'b0}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
       fill_phase <= '0;
       fill_count <= '0;
+      fill_slack <= '0;
     end else if (restart) begin
       remaining <= '0;
       fill_phase <= '0;
       fill_count <= '0;
+      fill_slack <= '0;
     end else if (timer_start) begin
       remaining <= FIRST_FILL_WAIT;
       fill_phase <= 6'd7;
       fill_count <= '0;
+      fill_slack <= '0;
     end else if (take_fill) begin
       remaining <= remaining + FRAME_TIME - TIMER_WIDTH'(1) + TIMER_WIDTH'(fill_carry);
       fill_phase <= fill_phase + 6'd7;
       fill_count <= fill_count + 13'(!fill_many);
+      fill_slack <= fill_slack + 9'(fill_carry && !fill_many);
     end else if (remaining != TIMER_FLOOR) begin
       remaining <= remaining - TIMER_WIDTH'(1);
+    end
+  end
+
+  // A waiting header keeps the early mark that it had when it first could be judged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_early <= 1'b0;
+    end else if (restart || take_header) begin
+      header_early <= 1'b0;
+    end else if (header_valid && early_now) begin
+      header_early <= 1'b1;
     end
   end
 
@@ -145,6 +167,7 @@ module drfe_timetag (
   logic [16:0]            taken_frame;
   logic [10:0]            taken_address;
   logic                   taken_loss;
+  logic                   taken_early;
   logic [31:0]            taken_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,6 +177,7 @@ module drfe_timetag (
       taken_frame <= '0;
       taken_address <= '0;
       taken_loss <= 1'b0;
+      taken_early <= 1'b0;
       taken_time <= '0;
     end else if (take) begin
       taken_fill <= take_fill;
@@ -161,6 +185,7 @@ module drfe_timetag (
       taken_frame <= take_fill ? expected_frame : head_frame;
       taken_address <= take_fill ? read_pointer : head_address;
       taken_loss <= take_header && head_loss;
+      taken_early <= take_header && (header_early || early_now);
       taken_time <= station_time;
     end
   end
@@ -232,6 +257,8 @@ module drfe_timetag (
   logic rule_next;
   logic rule_jump;
   logic rule_late;
+  logic spare_standing;
+  logic spare_late;
 
   assign frame_small = (taken_frame[16:1] == '0);
   assign step_zero = low_zero && high_zero;
@@ -240,12 +267,15 @@ module drfe_timetag (
   assign jump_one = jump_low_one && jump_high_zero;
   assign jump_two = jump_low_two && jump_high_zero;
   assign rule_first = !expected_set;
-  // A fill numbered 117,187 holds an index that a second of 117,187 frames lacks, and leaves E one behind.
+  // A spare fill may leave E one behind the stream, as in a second of 117,187 frames, so rule 1 takes
+  // d = 1, and a header with d = 0 that comes early after a fill is the frame whose time that fill took.
   // After 4,608 fills a lagging fill timer can leave E one behind as well, so that header falls to rule 4
   // and ends the spare fill, and the header after it is re-based as after any other lost frame.
-  assign rule_next = step_zero || (step_one && (frame_small || (spare_fill && !fill_many)));
+  assign spare_standing = spare_fill && !fill_many;
+  assign spare_late = spare_standing && taken_early && step_zero;
+  assign rule_next = (step_zero && !spare_late) || (step_one && (frame_small || spare_standing));
   assign rule_jump = jump_set && (jump_one || (jump_two && frame_small));
-  assign rule_late = step_late;
+  assign rule_late = step_late || spare_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,7 +347,7 @@ module drfe_timetag (
       end
       if (apply && (outcome_deliver || (!taken_fill && fill_many))) begin
         spare_fill <= 1'b0;
-      end else if (apply && taken_fill && (taken_frame == LAST_FRAME)) begin
+      end else if (apply && (taken_fill || outcome_corrupt) && (frame_base == LAST_FRAME)) begin
         spare_fill <= 1'b1;
       end
     end
