@@ -243,7 +243,7 @@ Each later header, with ``d = idx - E``, takes the first rule that fits:
      - delivered, index re-based, ``E = idx + 1``, pending jump cancelled
      - late and corrupt
    * - 3
-     - ``-4 <= d <= -1``
+     - ``-4 <= d <= -1``, or ``d = 0`` with a spare fill standing, fewer than 4,608 fills since the last header and the header early after a fill
      - dropped as late or duplicate, payload skipped, ``E`` unchanged
      - late
    * - 4
@@ -267,12 +267,18 @@ No fill is made before the first header after a data-path restart.
 Fills follow the last received frame's time, not each other, so after a gap the reader lags the stream by at most ``16 + 7n/64 + 0.1 n`` cycles for ``n`` missing frames at the Doppler extremes.
 Up to about 4,750 missing frames (40.5 ms) every missing frame is filled before the next header arrives, and the buffer's slack covers the lag.
 A longer gap costs the first frame after it, which is dropped as corrupt, and from about 4,900 frames it can also cost frames to overflow, and reception then recovers by itself at about 3 cycles a frame (the reader spends about 5 cycles between frames).
-A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame.
-In a second of 117,187 frames that fill stands in for frame 0 of the next second and leaves ``E`` one behind the stream.
-It is therefore a spare fill, which stands until the next frame is delivered or until a header comes after 4,608 fills or more, and while it stands rule 1 takes ``d = 1`` whatever the frame number.
+A fill for the frame after number 117,186 is numbered 117,187, even in a second that had no such frame, and rule 4's zeros in that place take index 117,187 in the same way.
+In a second of 117,187 frames that fill or those zeros stand in for frame 0 of the next second and leave ``E`` one behind the stream.
+Either is therefore a spare fill, which stands until the next frame is delivered or until a header comes after 4,608 fills or more.
+While it stands, rule 1 takes ``d = 1`` whatever the frame number, and rule 3 drops a header with ``d = 0`` that comes early after a fill, because that fill took the header's frame time.
+A header comes early after a fill when it reaches the reader while ``T < 1024 * n - 112 - (7 * n >> 6)``, with ``T`` and ``n`` as for the fills, that is more than 112 cycles ahead of the time at which a frame after the last fill is due.
+So a stream that stops for more than 16 cycles before frame 0 of a second after one of 117,187 frames costs that frame, as it does elsewhere, while frame 0 after a fill for frame 117,187 of a second of 117,188 frames is delivered.
+A delayed frame that reaches the reader within 112 cycles of the next frame time cannot be told from a frame in that time and is delivered as one, so the stream then carries one frame more.
+The timer starts at the take, so after a header that waited more than about 112 cycles in the queue a frame in its own time can come early as well.
+Only the lag left by a dropout of more than about 450 frames at the fast extreme makes such a wait, and frame 0 after a fill for frame 117,187 of a 117,188-frame second is then dropped as late until that lag has been given back.
 A fill timer that lags by a whole frame leaves ``E`` one behind as well, with one frame time unfilled, and that header keeps the outcome of any lost frame: dropped as corrupt under rule 4, and the next header re-based under rule 2.
 Such a lag needs a dropout of more than about 4,750 frames at the fast extreme, so the bound of 4,608 fills leaves room for crossing jitter and for a header that comes early.
-A dropout of fewer than 4,608 frames across the end of a second of either length therefore costs only the missing frames, and a longer one across the end of a second of 117,187 frames costs the first frame after it.
+A dropout of fewer than 4,608 frames across the end of a second of either length therefore costs only the missing frames, and a longer one that holds frames 0 and 1 of the second after a second of 117,187 frames costs the first frame after it.
 
 Event log
 ~~~~~~~~~

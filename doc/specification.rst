@@ -590,11 +590,17 @@ At the fast extreme that holds while 16 + 7 ``n``/64 < 1,024 - 0.1 (``n`` + 1), 
 The lag is then at most about 1,010 cycles, within the buffer's 1,040.
 After a longer dropout the header comes first and finds one frame still unfilled, so that frame is dropped as corrupt (rule 4) and the next is re-based (rule 2).
 That header has ``d = 1``, as does the first header after a fill numbered 117,187 in a second of 117,187 frames, so rule 1 takes the second kind only after fewer than 4,608 fills, which no lag leaves.
-A dropout of 4,608 frames or more across the end of a second of 117,187 frames therefore costs the first frame after it at either extreme.
+A dropout of 4,608 frames or more that holds frames 0 and 1 of the second after a second of 117,187 frames therefore costs the first frame after it at either extreme.
 From about 4,900 frames the lag also passes the buffer's slack, and frames after the dropout overflow until it has been given back.
 The slope of 7/64 cycle per frame lies just above the drift of 0.1 cycle per frame, which keeps the margin at the slow extreme and leaves the most room at the fast one.
 The fills of one dropout do not accumulate lag, because each is timed from the take of the last received header and not from the fill before it.
 A header that waited in the queue moves its fills later by its wait, so the lag left from one dropout adds to that of the next until it has been given back.
+
+After a fill, a header is early when it reaches the reader while ``T < 1024 n - 112 - (7 n >> 6)`` (interface specification, Fills).
+A frame in its own time reaches the queue at ``1024 n`` give or take 0.1 ``n``, so at the fast extreme it stays 112 + 0.009 ``n`` cycles clear of that bound.
+This covers the crossing jitter and a wait of up to about 112 cycles of the header that started the timer, a lag that only a dropout of more than about 450 frames at the fast extreme leaves (17 + 0.21 ``n`` cycles).
+A frame delayed past its fill reaches the queue at ``1024 (n - 1) + P`` cycles with ``P`` above 16 + 7 (``n`` - 1)/64, and is early for ``P`` up to about 912 cycles after one fill.
+The timer compares its difference, ``remaining = 1024 n + 16 + (7 n >> 6) - T - 1``, with ``128 + 2 (7 n >> 6)``, and counts ``7 n >> 6`` in a register of its own.
 
 Reset minimum length
 ~~~~~~~~~~~~~~~~~~~~
