@@ -204,11 +204,13 @@ def main():
         for check in builder.checks:
             check(expected)
         dropouts, crossing = scenarios.dropouts_lose_nothing(expected)
+        spans = scenarios.one_unit_per_frame_time(expected)
         write_run(builder, expected, args.out)
         pairs = sum(len(p) for _, p, _ in expected.segments)
         print(f"{name}: {len(expected.segments)} output segments, {pairs} pairs, "
               f"{len(expected.nominal.log)} log entries, {end_cycle} cycles, "
-              f"{dropouts} dropouts ({crossing} across a second's end) lose no frame")
+              f"{dropouts} dropouts ({crossing} across a second's end) lose no frame, "
+              f"{spans} spans hold one unit a frame time")
 
 
 if __name__ == "__main__":

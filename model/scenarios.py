@@ -540,6 +540,33 @@ def dropouts_lose_nothing(expected):
     return seen, crossing
 
 
+def one_unit_per_frame_time(expected):
+    """Between two frames delivered with no flag, with only fills, zeros and late headers between them, the stream
+    holds one unit for each frame time. Returns the number of such spans."""
+    spans = 0
+    for seg in expected.nominal.segments:
+        last = None
+        units = 0
+        for unit in seg.units:
+            if unit.kind == "skip":
+                continue
+            if unit.kind != "frame":
+                units += 1
+                continue
+            clean = not any(unit.flags.values())
+            if clean and last is not None:
+                index = last.index
+                for _ in range(units + 1):
+                    index = next_index(index)
+                spans += 1
+                if unit.frame.index != index:
+                    expected.fail(f"segment starting at {seg.start}: frame {unit.number} follows frame {last.number} "
+                                  f"after {units} fills or zeros, but it is not the frame {units + 1} after it")
+            last = unit.frame if clean else None
+            units = 0
+    return spans
+
+
 # SYNC LOSS AND REACQUISITION
 
 def emit(b, header, payload, gaps=None, cut=None):
