@@ -401,6 +401,76 @@ def missing_pass(b, pass_number, pattern, tail, seed, seconds=None):
     b.checks.append(as_planned)
 
 
+def sequence_pass(b, pass_number, seconds, number, steps, plan, seed):
+    """A pass over a clean stream from frame number of second seconds, changed by steps.
+
+    The first frame is sent before the start and the next one is hunted. A step is a frame count, ("skip", count)
+    for frames missing, ("pause", cycles) with adc_valid low before the next frame, or ("corrupt", seconds,
+    number) for a frame in its own slot whose header reads so. plan holds the frame number and flags of each log
+    entry that the interface gives.
+    """
+    source = FrameSource(seed=seed, seconds=seconds, number=number)
+    slots = -2
+    pause = 0
+    for step in [1] + steps:
+        if isinstance(step, int):
+            slots += step
+        elif step[0] == "pause":
+            pause += step[1]
+        else:
+            slots += 1 if step[0] == "corrupt" else step[1]
+
+    # one unit, frame or fill or zeros, for each frame time, and the late headers on top
+    skipped = sum(1 for _, flags in plan if flags == {"late"})
+    if len(plan) - skipped != slots:
+        raise ValueError(f"{b.name}: pass {pass_number} plans {len(plan) - skipped} units for {slots} frame times")
+
+    b.load_segments(long_table(slots * PAYLOAD_WORDS - 600, seed))
+    b.write(LOOP_GAIN, 8 | 1 << 8)
+    start = b.cursor + 300
+    b.arm(start)
+    b.adc_wait(start - 900)
+    send_frames(b, source, 1)
+    for step in steps:
+        if isinstance(step, int):
+            send_frames(b, source, step)
+        elif step[0] == "pause":
+            b.adc_idle(step[1])
+        elif step[0] == "skip":
+            skip_frames(b, source, step[1])
+        else:
+            b.adc_frame(vdif_header(step[1], step[2]), source.payload())
+            source.advance()
+    b.wait(start + (slots + 3) * FRAME + pause)
+    b.read(STATUS, 0, 0x7)
+    b.pair_count()
+    b.pass_counts(pass_number)
+    b.check_log(pass_number, 0, None, planned=len(plan))
+
+    # SPECIFICATION CHECKS
+    def count(name):
+        return sum(1 for _, flags in plan if name in flags)
+
+    b.read(LOG_COUNT, len(plan))
+    b.read(FRAME_COUNT, count("fill") | count("late") << 16)
+    b.read(ERROR_COUNT, count("corrupt"))
+    b.expect_log(0, plan)
+
+    def as_planned(expected):
+        log = [unit for p, _, _, unit in expected.nominal.log if p == pass_number]
+        got = [(unit.number, {name for name, on in unit.flags.items() if on}) for unit in log]
+        if got != plan:
+            n = next((n for n, (a, c) in enumerate(zip(got, plan)) if a != c), min(len(got), len(plan)))
+            expected.fail(f"pass {pass_number}: log entry {n} is {got[n:n + 2]}, the interface gives "
+                          f"{plan[n:n + 2]} ({len(got)} entries, {len(plan)} planned)")
+    b.checks.append(as_planned)
+
+
+def numbered(first, last):
+    """Log entries of frames delivered with no flag."""
+    return [(number, set()) for number in range(first, last + 1)]
+
+
 def missing_frames():
     b = Builder("missing_frames", adc_period_ps=8332, adc_phase_ps=2711, sta_start=0x0000_0300_0000_0029, seed=41)
     prologue(b)
@@ -413,6 +483,30 @@ def missing_frames():
     missing_pass(b, 2, [6, 19], 4, 45, seconds=2044)
     b.adc_set_period(8334)
     missing_pass(b, 3, [7, 19], 4, 47)
+
+    # a pause before frame 0 after a second of 117,187 frames: the fill numbered 117,187 takes that frame's time
+    b.adc_set_period(8332)
+    delayed = numbered(117182, 117186) + [(117187, {"fill"}), (0, {"late"})] + numbered(1, 3)
+    sequence_pass(b, 4, 2050, 117180, [6, ("pause", 393), 4], delayed, 49)
+    b.adc_set_period(8334)
+    sequence_pass(b, 5, 2052, 117180, [6, ("pause", 827), 4], delayed, 51)
+    b.adc_set_period(8332)
+    sequence_pass(b, 6, 2054, 117180, [6, ("skip", 1), ("pause", 658), 4],
+                  numbered(117182, 117186) + [(117187, {"fill"}), (0, {"fill"}), (1, {"late"})] + numbered(2, 4), 53)
+
+    # the same pause after a second of 117,188 frames and inside a second, and frame 117,187 missing
+    b.adc_set_period(8334)
+    sequence_pass(b, 7, 2051, 117180, [7, ("pause", 416), 4],
+                  numbered(117182, 117187) + [(0, {"fill"}), (0, {"late"})] + numbered(1, 3), 55)
+    b.adc_set_period(8332)
+    sequence_pass(b, 8, 2053, 117180, [6, ("pause", 827), 5],
+                  numbered(117182, 117186) + [(117187, {"fill"}), (117187, {"late"})] + numbered(0, 3), 57)
+    b.adc_set_period(8334)
+    sequence_pass(b, 9, 2056, 2000, [4, ("pause", 658), 4],
+                  numbered(2002, 2004) + [(2005, {"fill"}), (2005, {"late"})] + numbered(2006, 2008), 59)
+    b.adc_set_period(8332)
+    sequence_pass(b, 10, 2055, 117180, [6, ("skip", 1), 4],
+                  numbered(117182, 117186) + [(117187, {"fill"})] + numbered(0, 3), 61)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
