@@ -814,6 +814,24 @@ def corrupt_headers():
         last = frame_index(6, 117186)
         return next(n for _, n, _, unit in expected.nominal.log if unit.frame is not None and unit.frame.index == last)
     b.expect_log(place, [(117186, set()), (117187, {"fill"}), (1, {"corrupt"}), (2, set()), (3, set())])
+
+    # a corrupt header in the slot of frame 0 after a second of 117,187 frames makes a spare fill with its zeros,
+    # and frame 1 is missing or corrupt as well
+    sequence_pass(b, 1, 2060, 117180, [6, ("corrupt", 2061 ^ 32, 512), ("skip", 1), 4],
+                  numbered(117182, 117186) + [(512, {"corrupt"}), (0, {"fill"})] + numbered(2, 5), 62)
+    sequence_pass(b, 2, 2062, 117180, [6, ("corrupt", 2063 ^ 32, 512), ("corrupt", 2063 ^ 4096, 1025), 4],
+                  numbered(117182, 117186) + [(512, {"corrupt"}), (1025, {"corrupt"})] + numbered(2, 5), 63)
+
+    # the same after a second of 117,188 frames and inside a second
+    sequence_pass(b, 3, 2061, 117180, [7, ("corrupt", 2062 ^ 32, 512), ("skip", 1), 4],
+                  numbered(117182, 117187) + [(512, {"corrupt"}), (1, {"fill"})] + numbered(2, 5), 64)
+    sequence_pass(b, 4, 2063, 117180, [7, ("corrupt", 2064 ^ 32, 512), ("corrupt", 2064 ^ 4096, 1025), 4],
+                  numbered(117182, 117187) + [(512, {"corrupt"}), (1025, {"corrupt"})] + numbered(2, 5), 65)
+    sequence_pass(b, 5, 2064, 2000, [4, ("corrupt", 2064 ^ 32, 2005 ^ 512), ("skip", 1), 4],
+                  numbered(2002, 2004) + [(2005 ^ 512, {"corrupt"}), (2006, {"fill"})] + numbered(2007, 2010), 66)
+    sequence_pass(b, 6, 2066, 2000, [4, ("corrupt", 2066 ^ 32, 2005 ^ 512), ("corrupt", 2066 ^ 4096, 2006 ^ 1024), 4],
+                  numbered(2002, 2004) + [(2005 ^ 512, {"corrupt"}), (2006 ^ 1024, {"corrupt"})] + numbered(2007, 2010),
+                  67)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 

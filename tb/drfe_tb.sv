@@ -6,7 +6,7 @@ module drfe_tb;
   // SCRIPT FORMATS
   localparam int ADC_DEPTH = 1 << 17;
   localparam int CFG_DEPTH = 1 << 14;
-  localparam int OUT_DEPTH = 1 << 17;
+  localparam int OUT_DEPTH = 1 << 18;
   localparam int LOG_DEPTH = 1 << 13;
   localparam int REF_DEPTH = 1 << 12;
   localparam int STAMP_DEPTH = 1 << 18;
