@@ -235,7 +235,7 @@ Each later header, with ``d = idx - E``, takes the first rule that fits:
      - outcome
      - log flags
    * - 1
-     - ``d = 0``, or ``d = 1`` with ``f <= 1``, or ``d = 1`` with a spare fill standing and fewer than 4,608 fills since the last header
+     - ``d = 0`` unless rule 3's second case fits, or ``d = 1`` with ``f <= 1``, or ``d = 1`` with a spare fill standing and fewer than 4,608 fills since the last header
      - delivered, ``E = idx + 1``, pending jump cancelled
      -
    * - 2
@@ -243,7 +243,7 @@ Each later header, with ``d = idx - E``, takes the first rule that fits:
      - delivered, index re-based, ``E = idx + 1``, pending jump cancelled
      - late and corrupt
    * - 3
-     - ``-4 <= d <= -1``, or ``d = 0`` with a spare fill standing, fewer than 4,608 fills since the last header and the header early after a fill
+     - ``-4 <= d <= -1``, or ``d = 0`` with a spare fill standing, fewer than 4,608 fills since the last header and the header early after a fill (see Fills)
      - dropped as late or duplicate, payload skipped, ``E`` unchanged
      - late
    * - 4
