@@ -11,7 +11,7 @@ module dropout_limit_tb;
   int missing = 4520;       // frame slots with adc_valid low
   int frames_after = 200;
   int second_length = 0;    // 117,187 or 117,188 to end a second of that many frames inside the dropout
-  int lead = 2;             // missing frames before that second's end
+  int lead = 2;             // missing frames before that second's end, at most all of them
   string outcome = "kept";
   string run_name;
   int handled_before;
@@ -139,6 +139,12 @@ module dropout_limit_tb;
       fail($sformatf("ERROR_COUNT counts %0d loss-before flags, not 0", error_count[31:16]));
     if (trailing > 2) fail($sformatf("%0d fills after the stream's end, at most 2 fit before the STOP", trailing));
 
+    // The entry after the last fill decides the outcome, and a long +after would push it out of the ring
+    // and leave it unchecked.
+    if (longint'(handled_before) + fills < first_entry)
+      fail($sformatf("entry %0d, the first after the dropout, is no longer in the log ring (entries %0d to %0d)",
+                     longint'(handled_before) + fills, first_entry, entry_count - 1));
+
     // The entries around the end of the dropout are shown in every run.
     shown = 0;
     for (longint n = first_entry; n < entry_count; n++) begin
@@ -182,10 +188,12 @@ module dropout_limit_tb;
     void'($value$plusargs("missing=%d", missing));
     void'($value$plusargs("after=%d", frames_after));
     void'($value$plusargs("second=%d", second_length));
+    void'($value$plusargs("lead=%d", lead));
     void'($value$plusargs("outcome=%s", outcome));
     if ((second_length != 0 && second_length != 117187 && second_length != 117188)
+        || lead < 0 || lead > missing
         || (outcome != "kept" && outcome != "lag" && outcome != "zeros")) begin
-      $display("+second must be 117187 or 117188, +outcome kept, lag or zeros");
+      $display("+second must be 117187 or 117188, +lead from 0 to +missing, +outcome kept, lag or zeros");
       $display("DROPOUT FAIL");
       $finish;
     end
