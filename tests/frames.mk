@@ -21,12 +21,15 @@ endef
 # the end of a second of 117,187 frames, where no frame may be lost either. 4,800 missing frames make the fill
 # timer lag a frame at the fast extreme, and the header after them must still be replaced by zeros, inside a
 # second and across the end of a 117,188-frame second. At the slow extreme 4,607 fills across the end of a
-# 117,187-frame second still keep the next frame and 4,608 cost it. Four runs at once, about 5 million clk_adc
-# cycles each.
+# 117,187-frame second still keep the next frame and 4,608 cost it. 4,500 missing frames that end with frame
+# 117,187 of a 117,188-frame second must keep frame 0 of the next second, unflagged, at both extremes. At the fast
+# extreme that header reaches the queue about 450 cycles ahead of its frame time and is delivered only because of
+# the 7 n >> 6 terms of the early bound. Four runs at once, about 5 million clk_adc cycles each.
 DROPOUT_MISSING ?= 4520
 DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
-DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608
+DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608 \
+  fast-117188-last slow-117188-last
 
 DROPOUT_ARGS_fast = +extreme=fast +missing=$(DROPOUT_MISSING)
 DROPOUT_ARGS_slow = +extreme=slow +missing=$(DROPOUT_MISSING)
@@ -36,6 +39,8 @@ DROPOUT_ARGS_fast-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +outcome=l
 DROPOUT_ARGS_fast-117188-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +second=117188 +outcome=lag
 DROPOUT_ARGS_slow-117187-4607 = +extreme=slow +missing=4607 +second=117187
 DROPOUT_ARGS_slow-117187-4608 = +extreme=slow +missing=4608 +second=117187 +outcome=zeros
+DROPOUT_ARGS_fast-117188-last = +extreme=fast +missing=4500 +second=117188 +lead=4500
+DROPOUT_ARGS_slow-117188-last = +extreme=slow +missing=4500 +second=117188 +lead=4500
 
 dropout-limit: $(GATING_DIR)/cells.v
 	$(call frames_build,dropout_limit,DROPOUT FAIL: the bench does not build)
