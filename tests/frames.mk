@@ -6,7 +6,7 @@ FRAMES_RTL ?= rtl
 FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FRAMES_RTL)/%,$(GATING_RTL))
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad
+.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -24,7 +24,8 @@ endef
 # 117,187-frame second still keep the next frame and 4,608 cost it. 4,500 missing frames that end with frame
 # 117,187 of a 117,188-frame second must keep frame 0 of the next second, unflagged, at both extremes. At the fast
 # extreme that header reaches the queue about 450 cycles ahead of its frame time and is delivered only because of
-# the 7 n >> 6 terms of the early bound. Four runs at once, about 5 million clk_adc cycles each.
+# the 7 n >> 6 terms of the early bound, which dropout-limit-slack-bad removes. Four runs at once, about 5 million
+# clk_adc cycles each.
 DROPOUT_MISSING ?= 4520
 DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
@@ -109,3 +110,11 @@ dropout-limit-bound-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,no_fill_bound,DROPOUT,DROPOUT_RUNS="fast-117188-lag slow-117187-4608")
 	@grep -q '^DROPOUT fast-117188-lag FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_fill_bound/make.log \
 	  || { echo "no_fill_bound: the lag run did not fail"; exit 1; }
+
+# The early bound without its 7 n >> 6 terms, which compares remaining with 128 alone. Frame 0 after the 4,500 fills
+# then counts as early at the fast extreme and is dropped as late, so the fast run must fail. The slow run stays
+# clear of the bound.
+dropout-limit-slack-bad: $(GATING_DIR)/cells.v
+	$(call frames_bad,dropout-limit,no_early_slack,DROPOUT,DROPOUT_RUNS="fast-117188-last slow-117188-last")
+	@grep -q '^DROPOUT fast-117188-last FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_early_slack/make.log \
+	  || { echo "no_early_slack: the fast run did not fail"; exit 1; }
