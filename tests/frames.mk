@@ -6,7 +6,7 @@ FRAMES_RTL ?= rtl
 FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FRAMES_RTL)/%,$(GATING_RTL))
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad
+.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -21,12 +21,16 @@ endef
 # the end of a second of 117,187 frames, where no frame may be lost either. 4,800 missing frames make the fill
 # timer lag a frame at the fast extreme, and the header after them must still be replaced by zeros, inside a
 # second and across the end of a 117,188-frame second. At the slow extreme 4,607 fills across the end of a
-# 117,187-frame second still keep the next frame and 4,608 cost it. Four runs at once, about 5 million clk_adc
-# cycles each.
+# 117,187-frame second still keep the next frame and 4,608 cost it. 4,500 missing frames that end with frame
+# 117,187 of a 117,188-frame second must keep frame 0 of the next second, unflagged, at both extremes. At the fast
+# extreme that header reaches the queue about 450 cycles ahead of its frame time and is delivered only because of
+# the 7 n >> 6 terms of the early bound, which dropout-limit-slack-bad removes. Four runs at once, about 5 million
+# clk_adc cycles each.
 DROPOUT_MISSING ?= 4520
 DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
-DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608
+DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608 \
+  fast-117188-last slow-117188-last
 
 DROPOUT_ARGS_fast = +extreme=fast +missing=$(DROPOUT_MISSING)
 DROPOUT_ARGS_slow = +extreme=slow +missing=$(DROPOUT_MISSING)
@@ -36,6 +40,8 @@ DROPOUT_ARGS_fast-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +outcome=l
 DROPOUT_ARGS_fast-117188-lag = +extreme=fast +missing=$(DROPOUT_LAG_MISSING) +second=117188 +outcome=lag
 DROPOUT_ARGS_slow-117187-4607 = +extreme=slow +missing=4607 +second=117187
 DROPOUT_ARGS_slow-117187-4608 = +extreme=slow +missing=4608 +second=117187 +outcome=zeros
+DROPOUT_ARGS_fast-117188-last = +extreme=fast +missing=4500 +second=117188 +lead=4500
+DROPOUT_ARGS_slow-117188-last = +extreme=slow +missing=4500 +second=117188 +lead=4500
 
 dropout-limit: $(GATING_DIR)/cells.v
 	$(call frames_build,dropout_limit,DROPOUT FAIL: the bench does not build)
@@ -104,3 +110,11 @@ dropout-limit-bound-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,no_fill_bound,DROPOUT,DROPOUT_RUNS="fast-117188-lag slow-117187-4608")
 	@grep -q '^DROPOUT fast-117188-lag FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_fill_bound/make.log \
 	  || { echo "no_fill_bound: the lag run did not fail"; exit 1; }
+
+# The early bound without its 7 n >> 6 terms, which compares remaining with 128 alone. Frame 0 after the 4,500 fills
+# then counts as early at the fast extreme and is dropped as late, so the fast run must fail. The slow run stays
+# clear of the bound.
+dropout-limit-slack-bad: $(GATING_DIR)/cells.v
+	$(call frames_bad,dropout-limit,no_early_slack,DROPOUT,DROPOUT_RUNS="fast-117188-last slow-117188-last")
+	@grep -q '^DROPOUT fast-117188-last FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_early_slack/make.log \
+	  || { echo "no_early_slack: the fast run did not fail"; exit 1; }
