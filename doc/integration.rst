@@ -6,7 +6,7 @@ The RTL is frozen, and the die is 2,251.20 x 1,406.16 um (3.166 mm\ :sup:`2`).
 The chip carries four copies, one per band and polarization.
 Ports, registers and behavior are specified in the `interface specification <interface.rst>`__, and the design and its budgets in the `specification <specification.rst>`__.
 
-Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-20 (run signoff-14 at commit 4f2830d) by the command given with it.
+Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-21 (run signoff-15 at commit 6876438) by the command given with it.
 The views are rebuilt from whichever database is current by ``make handoff``.
 
 Hand-off views
@@ -221,21 +221,21 @@ The means come from ``make handoff`` (``INSERTION`` lines of the func sessions),
      - latest (ns)
    * - ``clk_dsp``
      - slow / typ / fast
-     - 2.377 / 1.536 / 1.043
-     - 2.008 / 1.299 / 0.887
-     - 2.518 / 1.631 / 1.125
+     - 2.395 / 1.552 / 1.060
+     - 2.082 / 1.346 / 0.918
+     - 2.557 / 1.663 / 1.145
    * - ``clk_adc``
      - slow / typ / fast
-     - 2.238 / 1.449 / 0.993
-     - 2.014 / 1.305 / 0.900
-     - 2.447 / 1.571 / 1.097
+     - 2.181 / 1.411 / 0.964
+     - 1.979 / 1.271 / 0.865
+     - 2.425 / 1.549 / 1.089
    * - ``clk_cfg``
      - slow / typ / fast
-     - 2.398 / 1.523 / 1.033
-     - 2.363 / 1.497 / 1.009
-     - 2.424 / 1.538 / 1.045
+     - 2.342 / 1.490 / 1.013
+     - 2.289 / 1.457 / 0.989
+     - 2.384 / 1.519 / 1.030
 
-In shift mode scan_clk reaches the registers 2.439 ns (slow), 1.564 ns (typ) and 1.066 ns (fast) after its port, on average.
+In shift mode scan_clk reaches the registers 2.425 ns (slow), 1.557 ns (typ) and 1.063 ns (fast) after its port, on average.
 The timing models carry the earliest and latest figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every setup, hold and clock-to-output arc is counted from the clock port, so the chip's tree need only balance the ports.
 
 Port budgets
@@ -243,7 +243,7 @@ Port budgets
 
 Each input is driven as by ``sg13g2_buf_4`` and each output drives 20 fF in the block's constraints.
 The external delays count from the clock's mean arrival at the block's registers.
-At the slow corner an input of the digitizer may therefore arrive 3.75 ns after clk_adc reaches the registers, which is 2.238 + 3.75 = 5.99 ns after the clk_adc edge at the port.
+At the slow corner an input of the digitizer may therefore arrive 3.75 ns after clk_adc reaches the registers, which is 2.181 + 3.75 = 5.93 ns after the clk_adc edge at the port.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ At the slow corner an input of the digitizer may therefore arrive 3.75 ns after 
 
 ``scan_out`` is not observed in func mode, and the fast-clock registers at the ends of the chains are not observed in capture.
 The models give the late clock-to-output arrival only.
-The early arrival is up to 0.22 ns earlier under the block's derate (``runs/handoff.rst``), which the chip's hold margin on ``out_*`` and the AXI4-Lite outputs must cover.
+The early arrival is up to 0.27 ns earlier under the block's derate (``runs/handoff.rst``), which the chip's hold margin on ``out_*`` and the AXI4-Lite outputs must cover.
 
 Resets
 ------
@@ -400,19 +400,19 @@ Power is the bench's workload at the typical corner, from the activity of the id
      - VSS drop
      - source
    * - TopMetal2 crossings every 200 um
-     - 88.8 mW (bench workload)
-     - 1.21 mV (0.101%)
-     - 1.31 mV (0.109%)
-     - ``make ir-crossings`` on final-20
+     - 87.4 mW (bench workload)
+     - 1.42 mV (0.119%)
+     - 1.65 mV (0.138%)
+     - ``make ir-crossings`` on final-21
    * - every TopMetal1 strap along its length
-     - sign-off workload (74.4 mW in its power check)
-     - 0.98 mV (0.08%)
-     - 1.03 mV (0.09%)
-     - run signoff-14 on final-20
+     - sign-off workload (73.1 mW in its power check)
+     - 1.10 mV (0.09%)
+     - 1.33 mV (0.11%)
+     - run signoff-15 on final-21
 
 Scaled to the same power, the crossings add about 0.1 mV to the drop with every strap fed, so the drop inside the block stays within its 3% either way.
 The chip grid's drop up to the crossings adds to it, so the chip's share must leave room for the block's 3%.
-Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 6.5% (5.60 mW against 86.82 mW; idle-power check on final-20 in signoff-14).
+Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 6.5% (5.55 mW against 85.38 mW; idle-power check on final-21 in signoff-15).
 
 Four copies
 -----------
@@ -436,7 +436,7 @@ The block's sign-off and the views leave these to the chip:
 
 These figures rest on estimates:
 
-* The IR drop, on the bench's workload (88.8 mW), the assumed crossings and ideal feed points.
-* The sign-off's IR figure of 0.086%, on every strap fed along its whole length.
+* The IR drop, on the bench's workload (87.4 mW), the assumed crossings and ideal feed points.
+* The sign-off's IR figure of 0.11%, on every strap fed along its whole length.
 * The idle-power ratio, on the bench's workload as full load.
 * The parasitic corners, on the nominal extraction scaled by 1.12 and 0.88 in capacitance only.

@@ -194,3 +194,40 @@ On final-20 the own clock check passes all 18 lines, the insertion cap included,
 The gate clones of attempt 3 were not needed and were not laid out.
 The tree stage already read clk_dsp's latest sink 0.19 ns earlier than final-19's (3.046 against 3.235 ns) on the new placement, and the first skew round alone met the cap (2.624 / 2.682 ns); the second round took it to 2.574 / 2.649 ns.
 Why the new placement gave the earlier tree was not looked into.
+
+Final-21 (issue 27)
+-------------------
+
+Final-21 is the layout of issue 27's RTL (commit f8dfd44), built from the RTL by the same flow in a clean clone, with no stage run twice.
+The two skew rounds took 29 and 9 chain buffers off the macro clock pins and added none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final-21, stage
+     - clk_dsp latest (func / shift)
+     - clk_dsp mean (func)
+     - clk_adc latest, skew (func)
+     - clk_cfg gap (func / shift / capture)
+   * - tree stage (flow's report, placement estimates)
+     - 3.055 / not read
+     - 2.759
+     - 2.774, 0.541
+     - not read
+   * - routed (flow's report, before the clock ECO)
+     - 2.782 / not read
+     - 2.461
+     - 3.174, 1.117
+     - not read
+   * - first round (flow's report)
+     - 2.636 / not read
+     - 2.459
+     - 2.480, 0.450
+     - not read
+   * - final (clock check in signoff-15)
+     - 2.612 / 2.671
+     - 2.450
+     - 2.482, 0.445
+     - 0.029 / 0.097 / 0.157
+
+The own clock check passes all 18 lines on final-21: clk_dsp skew 0.475 ns, clk_adc 0.445 ns and clk_cfg 0.414 ns at worst, under 0.6 ns.

@@ -181,3 +181,31 @@ The main bench's long_dropout run then gained a third pass (aaa0219): 4,608 miss
 It fails on a copy of the RTL with mutant 92's change (``read of 0x040 gave 0x00001200, expected 0x00011200``), and func-24 caught the mutant with it.
 The run's vectors now leave out the model's slowest timing setting (take 3 and turn 7 cycles a unit), under which the model's fills come every 1,025 cycles and lag about four frames after 4,600 of them; its first two passes are therefore checked against five model timings in place of six.
 The whole bench took 40 s in func-24 (18 s before), long_dropout about 20 s of it, and gatesim 1,408 s (433 s in signoff-14), long_dropout's final-netlist runs most of it.
+
+Issue 27's RTL
+--------------
+
+Issue 27 added the early mark and its slack counter to the reconciler and made rule 4's zeros at index 117,187 set the spare fill.
+The draws of func-27 (the RTL at 35f9ea7) and signoff-15 (final-21's netlists at 6876438) gave the same counts and the same survivors as func-24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules, main bench alone
+     - control, main bench alone
+     - with the gating bench
+     - set aside by rule
+   * - func-27 (35f9ea7, ``signoff run --only lock,design,bench,coverage,mutants -j 3``)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - pass
+     - 11, 18
+   * - signoff-15 (final-21, 6876438)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - pass
+     - 11, 18
+
+Both runs drew the same mutants (each run's mutants.csv, compared line by line), and none of them falls on the new lines, so no mutant measured the bench's new cases.
+The early bound's slack term has a bad case of its own instead: ``make dropout-limit-slack-bad`` applies ``tests/cases/frames/no_early_slack.diff`` (the bound at 128 cycles without the slack) and must see the fast run of 4,500 missing frames that end with frame 117,187 of a 117,188-frame second fail, which it does (frame 0 logged late).

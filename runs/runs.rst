@@ -527,3 +527,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      -
      -
      - `mutants <mutants.rst>`__: all pass in 23.5 minutes; bench 40 s, gatesim 24 of 24 in 1,408 s; mutant 92 caught by long_dropout (25 of 30, 17 of 20 by the main bench alone)
+   * - func-27
+     - 35f9ea7 (issue 27's RTL with the bench's new cases), ``signoff run signoff/drfe.toml --only lock,design,bench,coverage,mutants -j 3``
+     - function checks on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants <mutants.rst>`__: all pass; bench 18 of 18, coverage 99.5% of lines and 98.7% of branches, mutants 25 of 30 and 17 of 20 by the main bench alone
+   * - final-21
+     - f8dfd44 (issue 27's RTL) from the RTL to the GDS in a clean clone, 4 early and 12 late threads, 51 minutes by the stage times
+     - every stage from the RTL
+     - +0.035 after the tree, -1.070 at global route, -0.874 before the timing ECO, -0.140 before the setup ECO, +0.043 after it (extracted, the new nets not), +0.005 in signoff-15
+     - 0 in signoff-15
+     - +0.042 in signoff-15 (shift fast; func fast +0.051)
+     - 22 (Metal3 5, Metal5 17)
+     - 0
+     - 965,130 final (sign-off figure cell_area_um2)
+     - `clock insertion <clock_insertion.rst>`__: clk_dsp latest sink 2.612 ns (func) and 2.671 ns (shift); no stage was run twice
+   * - signoff-15
+     - 6876438, the clone of final-21 fast-forwarded (no flow input changed), ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - sign-off
+     - +0.005 (func and capture, slow; ``u_lane0.g_component[0].g_branch[1].partial[30]``)
+     - 0
+     - +0.042 (shift fast)
+     -
+     - clean
+     - 965,130
+     - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks; ``make signoff`` status 0 in 34 minutes

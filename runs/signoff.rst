@@ -79,8 +79,14 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - the same clone fast-forwarded to 4f2830d (setup ECO and every stage after it), then ``make signoff SIGNOFF_FLAGS=--record THREADS=11``
      - final-20 (`clock insertion <clock_insertion.rst>`__)
      - **SIGNOFF PASS**, 29 checks pass (DRC in 1,454 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 25 of 30 and 16 of 20, power 74.4 mW, IR 0.09%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-14.txt>`__); ``make signoff`` ended with status 0, every own check passing and every bad case failing
+   * - signoff-15
+     - 6876438
+     - clean clone of f8dfd44 (issue 27's RTL) placed beside the lock copy, every stage from the RTL to the GDS with no stage run twice, then fast-forwarded to 6876438 (tests and documents only, no flow input changed) and ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - final-21 (`clock insertion <clock_insertion.rst>`__)
+     - **SIGNOFF PASS**, 29 checks pass (DRC in 1,446 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 25 of 30 and 17 of 20, gatesim 24 of 24, power 73.1 mW, IR 0.11%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-15.txt>`__); ``make signoff`` ended with status 0, every own check passing and every bad case failing
 
-``runs/signoff.csv`` holds the figures recorded by signoff-14, and `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-15, and `signoff-15.txt <signoff-15.txt>`__, `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+signoff-15's sign-off step took 34 minutes, most of it in gatesim (1,603 s), DRC (1,446 s, clean, density not checked) and mutants (1,496 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the clone's flow took 51 minutes from the RTL to the GDS by the stage times (4 threads to placement, 12 after it).
 signoff-14's sign-off step took 33 minutes, most of it in DRC (1,454 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4; the clone's flow took 24 minutes from the RTL through detailed routing (4 threads to the global route, 12 after it), and the stages from the clock ECO on took 35 to 45 minutes each time they ran.
 signoff-12's sign-off step took 36 minutes, most of it in DRC (1,518 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4.
 signoff-11's sign-off step took 56 minutes, most of it in DRC (3,380 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4; the clone's flow took 2 hours 6 minutes from the RTL to the shift ECO's extraction on 4 threads to placement and 12 after it, and the setup ECO, antenna stage, finish and GDS 58 minutes more.
@@ -135,6 +141,46 @@ Checks
      - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
 The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
+
+Timing of signoff-15
+--------------------
+
+Worst slack in ns (final-21, 6876438), read from the sign-off's setup and hold reports; no endpoint misses in any mode or corner.
+The worst setup path at the slow corner runs from ``u_lane0.g_component[0].offset_tap[16]`` to ``u_lane0.g_component[0].g_branch[1].partial[30]`` in Farrow lane 0, and the worst hold paths at the fast corner from ``u_registers.response_toggle`` to ``u_axi_slave.response_toggle_first`` in shift mode, where scan_clk clocks both, and from the ``adc_data[31]`` port to ``u_aligner.word[31]`` in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.005
+     - +2.735
+     - +3.144
+     - +0.192
+     - +0.115
+     - +0.051
+   * - capture
+     - +0.005
+     - +2.735
+     - +3.144
+     - +0.231
+     - +0.115
+     - +0.051
+   * - shift
+     - +16.571
+     - +19.088
+     - +20.509
+     - +0.127
+     - +0.075
+     - +0.042
+
+The setup margin of 5 ps is the thinnest of the recent layouts (final-20: 53 ps); the flow's own figure after the setup ECO was +0.043 ns, with the ECO's new nets not yet extracted.
 
 Timing of signoff-14
 --------------------
