@@ -11,7 +11,7 @@ CUT_CYCLES = 64
 FILL_MARGIN = 16
 LAST_FRAME = 117187
 SPARE_FILL_LIMIT = 4608     # rule 1 takes d = 1 after a fill numbered LAST_FRAME below this many fills
-EARLY_MARGIN = 112          # a header this many cycles and (7 n >> 6) more before its frame time is early
+EARLY_MARGIN = 4            # a header this many cycles and (7 n >> 6) more before its frame time is early
 ID_VALUE = 0x44524645
 UNDELIVERED_PAIRS = 11     # last pairs made before a pass end or a data-path restart
 
@@ -253,7 +253,6 @@ class PushedFrame:
         self.first = written
         self.arrival = arrival
         self.free = free
-        self.early = False
         self.words = []
 
 
@@ -331,6 +330,7 @@ class System:
         self.jump = None
         self.spare_fill = False
         self.last_taken = None
+        self.last_arrival = None
         self.fills = 0
         self.reader_ready = time
         self.availability = []
@@ -441,10 +441,6 @@ class System:
         seg = self.seg
         while self.pending_push and self.pending_push[0].arrival <= cycle:
             frame = self.pending_push.pop(0)
-            if not self.queue and self.last_taken is not None and self.fills:
-                # early after a fill: T < 1024 n - 112 - (7 n >> 6), n counting the next fill
-                n = self.fills + 1
-                frame.early = cycle - self.last_taken < 1024 * n - EARLY_MARGIN - (7 * n >> 6)
             self.queue.append(frame)
         written = self.written_view.at(cycle - t.to_dsp)
 
@@ -518,7 +514,10 @@ class System:
             d = signed(index - self.expected, 48)
             from_jump = signed(index - self.jump, 48) if self.jump is not None else None
             spare = self.spare_fill and self.fills < SPARE_FILL_LIMIT
-            spare_late = spare and frame.early and d == 0
+            # early after a fill: reached the queue less than 1024 n - 4 - (7 n >> 6) after the last header
+            n = self.fills + 1
+            early = self.fills > 0 and frame.arrival - self.last_arrival < 1024 * n - EARLY_MARGIN - (7 * n >> 6)
+            spare_late = spare and early and d == 0
             if (d == 0 and not spare_late) or (d == 1 and (number <= 1 or spare)):
                 kind = "frame"
                 self.expected = (index + 1) & MASK48
@@ -546,6 +545,7 @@ class System:
             n = self.fills + 1
             self.fill_margins.append(self.last_taken + 1024 * n + FILL_MARGIN + (7 * n >> 6) - frame.arrival)
         self.last_taken = cycle + self.t.lag
+        self.last_arrival = frame.arrival
         self.fills = 0
         unit = Unit(kind, number & 0x1FFFF, frame.address, flags, cycle, frame)
         if kind == "frame":

@@ -136,6 +136,7 @@ module drfe (
   logic [16:0] head_frame;
   logic [10:0] head_address;
   logic        head_loss;
+  logic [11:0] head_wait;
   logic        header_pop;
   logic        word_available;
   logic        payload_complete;
@@ -180,6 +181,7 @@ module drfe (
     .head_frame(head_frame),
     .head_address(head_address),
     .head_loss(head_loss),
+    .head_wait(head_wait),
     .header_pop(header_pop),
     .word_available(word_available),
     .payload_complete(payload_complete),
@@ -213,6 +215,7 @@ module drfe (
     .head_frame(head_frame),
     .head_address(head_address),
     .head_loss(head_loss),
+    .head_wait(head_wait),
     .header_pop(header_pop),
     .word_available(word_available),
     .payload_complete(payload_complete),

@@ -21,6 +21,7 @@ module drfe_frame_buffer (
   output logic [16:0] head_frame,
   output logic [10:0] head_address,
   output logic        head_loss,
+  output logic [11:0] head_wait,
   input  logic        header_pop,
   output logic        word_available,
   output logic        payload_complete,
@@ -34,6 +35,7 @@ module drfe_frame_buffer (
   localparam int SKIP_WIDTH = 9;
   localparam int QUEUE_WIDTH = 3;
   localparam int ENTRY_WIDTH = 48 + 17 + 11 + 1;
+  localparam int WAIT_WIDTH = 12;
   localparam logic [POINTER_WIDTH-1:0] PAYLOAD_WORDS = POINTER_WIDTH'(1016);
   localparam logic [POINTER_WIDTH-1:0] MOST_USED = POINTER_WIDTH'(2048 - 1016);
 
@@ -365,6 +367,40 @@ module drfe_frame_buffer (
   assign header_valid = adc_live && (queue_write_settled != queue_read_gray);
   assign head = entry[queue_read[1:0]];
   assign {head_index, head_frame, head_address, head_loss} = head;
+
+  // HEADER WAIT
+  // Each entry counts the cycles since clk_dsp first saw it, holding at 4,095, so that
+  // a header's wait runs from its entry into the queue, also behind another header.
+  logic [QUEUE_WIDTH-1:0] queue_write_seen;
+  logic [QUEUE_WIDTH-1:0] queue_used;
+  logic [WAIT_WIDTH-1:0]  entry_wait [4];
+
+  assign queue_write_seen = {queue_write_settled[2],
+                             ^queue_write_settled[2:1],
+                             ^queue_write_settled[2:0]};
+  assign queue_used = queue_write_seen - queue_read;
+
+  for (genvar e = 0; e < 4; e++) begin : g_wait
+    logic [1:0] place;  // places behind the head
+
+    assign place = 2'(e) - queue_read[1:0];
+
+    always_ff @(posedge clk_dsp or negedge dsp_rst_n) begin
+      if (!dsp_rst_n) begin
+        entry_wait[e] <= '0;
+      end else if (dsp_restart) begin
+        entry_wait[e] <= '0;
+      end else if (adc_live && ({1'b0, place} < queue_used)) begin
+        if (entry_wait[e] != '1) begin
+          entry_wait[e] <= entry_wait[e] + WAIT_WIDTH'(1);
+        end
+      end else begin
+        entry_wait[e] <= '0;
+      end
+    end
+  end
+
+  assign head_wait = entry_wait[queue_read[1:0]];
 
   // READ PIPELINE
   // read_enable in cycle n gives read_data in cycle n + 3: address register,

@@ -11,6 +11,7 @@ module drfe_timetag (
   input  logic [16:0] head_frame,
   input  logic [10:0] head_address,
   input  logic        head_loss,
+  input  logic [11:0] head_wait,
   output logic        header_pop,
   // frame buffer read port
   input  logic        word_available,
@@ -52,7 +53,6 @@ module drfe_timetag (
   logic                   jump_set;
   logic                   spare_fill;        // fill or zeros at index 117,187 still standing
   logic                   fill_many;         // 4,608 fills or more since the last header
-  logic                   header_early;      // the waiting header came early after a fill
   logic                   outcome_deliver;   // first header, rule 1 or 2
   logic                   outcome_rebase;    // rule 2
   logic                   outcome_late;      // rule 3
@@ -114,16 +114,20 @@ module drfe_timetag (
   logic [8:0]             fill_slack;  // 7 n >> 6
   logic                   fill_carry;
   logic                   timer_start;
+  logic [11:0]            last_wait;   // queue wait of the last header taken
+  logic [15:0]            early_margin;
   logic                   early_now;
 
   assign fill_due = remaining[TIMER_WIDTH-1];
   assign fill_carry = fill_phase > 6'd56;
   assign fill_many = fill_count[12] && fill_count[9];
   assign timer_start = apply && !taken_fill;
-  // After a fill, a header is early when T < 1024 n - 112 - (7 n >> 6), that is when
-  // remaining >= 128 + 2 (7 n >> 6). Until a header's apply the count is still the old one.
-  assign early_now = !busy && (fill_count != '0) && !fill_due
-                     && (remaining[TIMER_WIDTH-2:0] >= (TIMER_WIDTH - 1)'(128) + (TIMER_WIDTH - 1)'({fill_slack, 1'b0}));
+  // After a fill, a header is early when it reached the queue less than 1024 n - 4 - (7 n >> 6)
+  // cycles after the last header did, T - head_wait + last_wait at its take. That is when
+  // remaining + head_wait - last_wait >= 20 + 2 (7 n >> 6), with remaining taken as signed.
+  assign early_margin = {{(16 - TIMER_WIDTH){remaining[TIMER_WIDTH-1]}}, remaining}
+                        + 16'(head_wait) - 16'(last_wait) - 16'd20 - 16'({fill_slack, 1'b0});
+  assign early_now = (fill_count != '0) && !early_margin[15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,14 +155,13 @@ module drfe_timetag (
     end
   end
 
-  // A waiting header keeps the early mark that it had when it first could be judged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_early <= 1'b0;
-    end else if (restart || take_header) begin
-      header_early <= 1'b0;
-    end else if (header_valid && early_now) begin
-      header_early <= 1'b1;
+      last_wait <= '0;
+    end else if (restart) begin
+      last_wait <= '0;
+    end else if (take_header) begin
+      last_wait <= head_wait;
     end
   end
 
@@ -185,7 +188,7 @@ module drfe_timetag (
       taken_frame <= take_fill ? expected_frame : head_frame;
       taken_address <= take_fill ? read_pointer : head_address;
       taken_loss <= take_header && head_loss;
-      taken_early <= take_header && (header_early || early_now);
+      taken_early <= take_header && early_now;
       taken_time <= station_time;
     end
   end
