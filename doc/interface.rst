@@ -271,11 +271,11 @@ A fill for the frame after number 117,186 is numbered 117,187, even in a second 
 In a second of 117,187 frames that fill or those zeros stand in for frame 0 of the next second and leave ``E`` one behind the stream.
 Either is therefore a spare fill, which stands until the next frame is delivered or until a header comes after 4,608 fills or more.
 While it stands, rule 1 takes ``d = 1`` whatever the frame number, and rule 3 drops a header with ``d = 0`` that comes early after a fill, because that fill took the header's frame time.
-A header comes early after a fill when it reaches the reader while ``T < 1024 * n - 112 - (7 * n >> 6)``, with ``T`` and ``n`` as for the fills, that is more than 112 cycles ahead of the time at which a frame after the last fill is due.
-So a stream that stops for more than 16 cycles before frame 0 of a second after one of 117,187 frames costs that frame, as it does elsewhere, while frame 0 after a fill for frame 117,187 of a second of 117,188 frames is delivered.
-A delayed frame that reaches the reader within 112 cycles of the next frame time cannot be told from a frame in that time and is delivered as one, so the stream then carries one frame more.
-The timer starts at the take, so after a header that waited more than about 112 cycles in the queue a frame in its own time can come early as well.
-Only the lag left by a dropout of more than about 450 frames at the fast extreme makes such a wait, and frame 0 after a fill for frame 117,187 of a 117,188-frame second is then dropped as late until that lag has been given back.
+A header comes early after a fill when it reaches the header queue less than ``1024 * n - 4 - (7 * n >> 6)`` cycles after the last header taken from the queue reached it, with ``n`` as for the fills, that is more than ``4 + (7 * n >> 6)`` cycles ahead of the time at which a frame after the last fill is due.
+A header reaches the queue at a fixed latency after its word 7 at ``adc_data``, give or take one or two cycles of crossing jitter, so neither the reader's lag nor a header's wait in the queue moves these times.
+So a stream that stops for more than 16 cycles before frame 0 of a second after one of 117,187 frames costs that frame, as it does elsewhere, while frame 0 after a fill for frame 117,187 of a second of 117,188 frames is delivered, also while the reader lags after a dropout.
+A delayed frame whose header reaches the queue less than ``4 + (7 * n >> 6)`` cycles ahead of the next frame time, or after that time but before its fill, cannot be told from a frame in that time and is delivered as one, so the stream then carries one frame more.
+Before frame 0 of a second after 117,187 frames that is a pause of about 1,020 to 1,040 cycles.
 A fill timer that lags by a whole frame leaves ``E`` one behind as well, with one frame time unfilled, and that header keeps the outcome of any lost frame: dropped as corrupt under rule 4, and the next header re-based under rule 2.
 Such a lag needs a dropout of more than about 4,750 frames at the fast extreme, so the bound of 4,608 fills leaves room for crossing jitter and for a header that comes early.
 A dropout of fewer than 4,608 frames across the end of a second of either length therefore costs only the missing frames, and a longer one that holds frames 0 and 1 of the second after a second of 117,187 frames costs the first frame after it.

@@ -596,11 +596,17 @@ The slope of 7/64 cycle per frame lies just above the drift of 0.1 cycle per fra
 The fills of one dropout do not accumulate lag, because each is timed from the take of the last received header and not from the fill before it.
 A header that waited in the queue moves its fills later by its wait, so the lag left from one dropout adds to that of the next until it has been given back.
 
-After a fill, a header is early when it reaches the reader while ``T < 1024 n - 112 - (7 n >> 6)`` (interface specification, Fills).
-A frame in its own time reaches the queue at ``1024 n`` give or take 0.1 ``n``, so at the fast extreme it stays 112 + 0.009 ``n`` cycles clear of that bound.
-This covers the crossing jitter and a wait of up to about 112 cycles of the header that started the timer, a lag that only a dropout of more than about 450 frames at the fast extreme leaves (17 + 0.21 ``n`` cycles).
-A frame delayed past its fill reaches the queue at ``1024 (n - 1) + P`` cycles with ``P`` above 16 + 7 (``n`` - 1)/64, and is early for ``P`` up to about 912 cycles after one fill.
-The timer compares its difference, ``remaining = 1024 n + 16 + (7 n >> 6) - T - 1``, with ``128 + 2 (7 n >> 6)``, and counts ``7 n >> 6`` in a register of its own.
+After a fill, a header is early when it reaches the queue less than ``1024 n - 4 - (7 n >> 6)`` cycles after the last header taken did (interface specification, Fills).
+Both times are taken at the queue, so the reader's lag after a dropout and the wait of either header leave the bound where it is.
+A frame in its own time reaches the queue ``1024 n`` cycles after the last header, give or take 0.1 ``n`` cycles of drift and one or two of crossing jitter.
+At the fast extreme it stays at least 1.1 cycles clear of the bound (at ``n`` = 9, where ``7 n >> 6`` is still 0), and the margin grows by about 0.009 cycle per frame.
+A frame delayed by a pause of ``P`` cycles after one fill reaches the queue ``1024 + P`` cycles after the last header, and is early for ``P`` up to about 1,019 cycles.
+From there until its fill is due, at about ``P`` = 1,040, it is delivered as the frame of that time.
+
+The frame buffer counts each queue entry's wait from the cycle in which clk_dsp first sees it, in 12 bits that hold at 4,095.
+A header's wait is the reader's lag, which stays within the buffer's slack of about 1,040 cycles up to a dropout of about 4,900 frames, so only a lag that overflows the buffer can make the count hold.
+The reconciler keeps the wait of the last header taken, and at the take of a header after a fill compares ``remaining + wait - last wait`` with ``20 + 2 (7 n >> 6)``, where ``remaining = 1024 n + 16 + (7 n >> 6) - T - 1`` is the timer's difference.
+It counts ``7 n >> 6`` in a register of its own.
 
 Reset minimum length
 ~~~~~~~~~~~~~~~~~~~~
