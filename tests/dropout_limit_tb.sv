@@ -9,9 +9,10 @@ module dropout_limit_tb;
   string extreme = "";
   int frames_before = 8;    // frames ahead of the dropout, the first one not handled
   int missing = 4520;       // frame slots with adc_valid low
+  int frames_between = 0;   // frames after the dropout and ahead of one more missing frame
   int frames_after = 200;
   int second_length = 0;    // 117,187 or 117,188 to end a second of that many frames inside the dropout
-  int lead = 2;             // missing frames before that second's end, at most all of them
+  int lead = 2;             // slots from the dropout's start to that second's end, up to the last missing one
   string outcome = "kept";
   string run_name;
   int handled_before;
@@ -25,8 +26,9 @@ module dropout_limit_tb;
 
   // PLANNED LOG
   // Slot 0 is the first frame sent. Without +second every frame is in second 5000 and numbered from
-  // FIRST_FRAME. With it, the dropout starts lead frames before the end of second 5000, which then has
-  // second_length frames.
+  // FIRST_FRAME. With it, the dropout starts lead slots before the end of second 5000, which then has
+  // second_length frames. With +between the dropout is followed by that many frames and one more missing
+  // slot, so the header ahead of that slot can still wait behind the reader's lag.
   function automatic int slot_number(input longint slot);
     longint number;
     number = longint'(first_number) + slot;
@@ -50,11 +52,25 @@ module dropout_limit_tb;
   // In both the next frame is re-based under rule 2 and logged late and corrupt, since a header after 4,608
   // fills or more ends a spare fill numbered 117,187.
   function automatic longint fills_planned();
-    return longint'(missing) - (outcome == "lag" ? 1 : 0);
+    return longint'(missing) - (outcome == "lag" ? 1 : 0) + (frames_between > 0 ? 1 : 0);
+  endfunction
+
+  // first entry after the dropout's fills
+  function automatic longint dropout_end_planned();
+    return longint'(handled_before) + longint'(missing) - (outcome == "lag" ? 1 : 0);
+  endfunction
+
+  // fill for the slot after the +between frames, -1 without one
+  function automatic longint lone_fill_planned();
+    return frames_between > 0 ? dropout_end_planned() + longint'(frames_between) : -1;
   endfunction
 
   function automatic longint handled_planned();
-    return longint'(handled_before) + fills_planned() + longint'(frames_after);
+    return longint'(handled_before) + fills_planned() + longint'(frames_between) + longint'(frames_after);
+  endfunction
+
+  function automatic int slots_sent();
+    return frames_before + missing + frames_between + (frames_between > 0 ? 1 : 0) + frames_after;
   endfunction
 
   function automatic logic rebased_planned();
@@ -69,16 +85,19 @@ module dropout_limit_tb;
     longint last_slot;
     int number;
     logic [2:0] flags;
-    dropout_end = longint'(handled_before) + fills_planned();
+    dropout_end = dropout_end_planned();
     handled = handled_planned();
     skipped = outcome == "lag" ? 1 : 0;
-    last_slot = longint'(frames_before + missing + frames_after) - 1;
+    last_slot = longint'(slots_sent()) - 1;
     flags = 3'b000;
     if (n < longint'(handled_before)) begin
       number = slot_number(n + 1);
     end else if (n < dropout_end) begin
       number = slot_number(handled_before);
       for (longint k = handled_before; k <= n; k++) number = next_number(number);
+      flags = 3'b001;
+    end else if (n == lone_fill_planned()) begin
+      number = next_number(slot_number(n));
       flags = 3'b001;
     end else if (n < handled) begin
       number = slot_number(n + 1 + skipped);
@@ -111,7 +130,8 @@ module dropout_limit_tb;
     longint corrupt;
     logic [63:0] entry;
     logic [19:0] want;
-    int shown;
+    longint dropout_end;
+    longint lone_fill;
     handled = handled_planned();
     fills = fills_planned();
     late = rebased_planned() ? 1 : 0;
@@ -141,19 +161,18 @@ module dropout_limit_tb;
 
     // The entry after the last fill decides the outcome, and a long +after would push it out of the ring
     // and leave it unchecked.
-    if (longint'(handled_before) + fills < first_entry)
+    dropout_end = dropout_end_planned();
+    lone_fill = lone_fill_planned();
+    if (dropout_end < first_entry)
       fail($sformatf("entry %0d, the first after the dropout, is no longer in the log ring (entries %0d to %0d)",
-                     longint'(handled_before) + fills, first_entry, entry_count - 1));
+                     dropout_end, first_entry, entry_count - 1));
 
-    // The entries around the end of the dropout are shown in every run.
-    shown = 0;
+    // The entries around the end of the dropout and around the lone missing slot are shown in every run.
     for (longint n = first_entry; n < entry_count; n++) begin
       entry = entries[n % 256];
       want = planned_entry(n);
-      if (n >= longint'(handled_before) + fills - 2 && shown < 6) begin
+      if ((n >= dropout_end - 2 && n < dropout_end + 4) || (lone_fill >= 0 && n >= lone_fill - 2 && n < lone_fill + 4))
         $display("entry %0d: %s", n, entry_text(entry));
-        shown++;
-      end
       if (entry[16:0] != want[16:0] || entry[62:60] != want[19:17] || entry[63])
         fail($sformatf("entry %0d is %s, expected %s", n, entry_text(entry), planned_text(want)));
     end
@@ -180,20 +199,25 @@ module dropout_limit_tb;
   initial begin
     real start_ns;
     logic [31:0] status;
+    int lone_slot;
+    string between_text;
     if (!$value$plusargs("extreme=%s", extreme) || (extreme != "fast" && extreme != "slow")) begin
       $display("no +extreme=fast or +extreme=slow given");
       $display("DROPOUT FAIL");
       $finish;
     end
     void'($value$plusargs("missing=%d", missing));
+    void'($value$plusargs("between=%d", frames_between));
     void'($value$plusargs("after=%d", frames_after));
     void'($value$plusargs("second=%d", second_length));
     void'($value$plusargs("lead=%d", lead));
     void'($value$plusargs("outcome=%s", outcome));
     if ((second_length != 0 && second_length != 117187 && second_length != 117188)
-        || lead < 0 || lead > missing
+        || frames_between < 0 || (frames_between > 0 && outcome != "kept")
+        || lead < 0 || lead > missing + (frames_between > 0 ? frames_between + 1 : 0)
         || (outcome != "kept" && outcome != "lag" && outcome != "zeros")) begin
-      $display("+second must be 117187 or 117188, +lead from 0 to +missing, +outcome kept, lag or zeros");
+      $display("+second must be 117187 or 117188, +between 0 or more and only with +outcome=kept,");
+      $display("+lead from 0 to the last missing slot, +outcome kept, lag or zeros");
       $display("DROPOUT FAIL");
       $finish;
     end
@@ -202,10 +226,14 @@ module dropout_limit_tb;
     first_number = second_length != 0 ? second_length - lead - frames_before : FIRST_FRAME;
     adc_period_ns = dsp_period_ns * (extreme == "fast" ? 1.0 - 1e-4 : 1.0 + 1e-4);
     handled_before = frames_before - 1;
-    watchdog_cycles = longint'(frames_before + missing + frames_after + 16) * 1030 + 60000;
-    $display("clk_dsp %0.3f ns, clk_adc %0.7f ns (%s), %0d frames, %0d missing from %0d:%0d, %0d frames, outcome %s",
+    watchdog_cycles = longint'(slots_sent() + 16) * 1030 + 60000;
+    lone_slot = frames_before + missing + frames_between;
+    if (frames_between > 0)
+      between_text = $sformatf("%0d frames, 1 missing at %0d:%0d, ", frames_between, slot_seconds(lone_slot),
+                               slot_number(lone_slot));
+    $display("clk_dsp %0.3f ns, clk_adc %0.7f ns (%s), %0d frames, %0d missing from %0d:%0d, %s%0d frames, outcome %s",
              dsp_period_ns, adc_period_ns, extreme, frames_before, missing, slot_seconds(frames_before),
-             slot_number(frames_before), frames_after, outcome);
+             slot_number(frames_before), between_text, frames_after, outcome);
     fork
       run_dsp_clock();
       run_adc_clock();
@@ -224,7 +252,9 @@ module dropout_limit_tb;
           fail($sformatf("STATUS 0x%08h in the dropout, not running and tracking", status));
       end
     join
-    send_slots(frames_before + missing, frames_after);
+    send_slots(frames_before + missing, frames_between);
+    if (frames_between > 0) send_gap(1024);
+    send_slots(slots_sent() - frames_after, frames_after);
     send_gap(16);
     $display("stream sent in %0.3f ms", ($realtime - start_ns) * 1e-6);
 

@@ -24,13 +24,16 @@ endef
 # 117,187-frame second still keep the next frame and 4,608 cost it. 4,500 missing frames that end with frame
 # 117,187 of a 117,188-frame second must keep frame 0 of the next second, unflagged, at both extremes. At the fast
 # extreme that header reaches the queue about 450 cycles ahead of its frame time and is delivered only because of
-# the 7 n >> 6 terms of the early bound, which dropout-limit-slack-bad removes. Four runs at once, about 5 million
-# clk_adc cycles each.
+# the 7 n >> 6 terms of the early bound, which dropout-limit-slack-bad removes. At the fast extreme 1,766 missing
+# frames followed by 26 frames, and 4,500 followed by 3, leave the header of frame 117,186 of a 117,188-frame second
+# about 310 and 960 cycles in the queue behind the reader's lag. Frame 117,187 is then missing alone, and frame 0
+# after its fill must be delivered unflagged, because the early bound counts from the headers' arrivals at the queue
+# and not from their takes. Four runs at once, about 5 million clk_adc cycles each.
 DROPOUT_MISSING ?= 4520
 DROPOUT_LAG_MISSING ?= 4800
 DROPOUT_TIMEOUT ?= 1800
 DROPOUT_RUNS ?= fast slow fast-117187 slow-117187 fast-lag fast-117188-lag slow-117187-4607 slow-117187-4608 \
-  fast-117188-last slow-117188-last
+  fast-117188-last slow-117188-last fast-117188-1766-26 fast-117188-4500-3
 
 DROPOUT_ARGS_fast = +extreme=fast +missing=$(DROPOUT_MISSING)
 DROPOUT_ARGS_slow = +extreme=slow +missing=$(DROPOUT_MISSING)
@@ -42,6 +45,8 @@ DROPOUT_ARGS_slow-117187-4607 = +extreme=slow +missing=4607 +second=117187
 DROPOUT_ARGS_slow-117187-4608 = +extreme=slow +missing=4608 +second=117187 +outcome=zeros
 DROPOUT_ARGS_fast-117188-last = +extreme=fast +missing=4500 +second=117188 +lead=4500
 DROPOUT_ARGS_slow-117188-last = +extreme=slow +missing=4500 +second=117188 +lead=4500
+DROPOUT_ARGS_fast-117188-1766-26 = +extreme=fast +missing=1766 +between=26 +second=117188 +lead=1793
+DROPOUT_ARGS_fast-117188-4500-3 = +extreme=fast +missing=4500 +between=3 +second=117188 +lead=4504
 
 dropout-limit: $(GATING_DIR)/cells.v
 	$(call frames_build,dropout_limit,DROPOUT FAIL: the bench does not build)

@@ -116,7 +116,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make stage-timing STAGE=6_final` | timing and clock arrivals of a stage, one session a mode and corner |
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
 | `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
-| `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and ten dropout runs (4,520 missing frames at both Doppler extremes inside a second and across the end of a 117,187-frame second, 4,800 at the fast extreme where the fill timer lags a frame, inside a second and across the end of a 117,188-frame second, 4,607 and 4,608 across the end of a 117,187-frame second at the slow extreme, and 4,500 ending with frame 117,187 of a 117,188-frame second at both extremes; about 10 to 20 s a run, four at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail, `make dropout-limit-bound-bad` runs it without rule 1's 4,608-fill bound and `make dropout-limit-slack-bad` without the early bound's `(7 n >> 6)` term |
+| `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and twelve dropout runs (4,520 missing frames at both Doppler extremes inside a second and across the end of a 117,187-frame second, 4,800 at the fast extreme where the fill timer lags a frame, inside a second and across the end of a 117,188-frame second, 4,607 and 4,608 across the end of a 117,187-frame second at the slow extreme, 4,500 ending with frame 117,187 of a 117,188-frame second at both extremes, and 1,766 missing frames followed by 26 frames and 4,500 followed by 3, each before a lone missing frame 117,187 of a 117,188-frame second, at the fast extreme; about 10 to 20 s a run, four at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail, `make dropout-limit-bound-bad` runs it without rule 1's 4,608-fill bound and `make dropout-limit-slack-bad` without the early bound's `(7 n >> 6)` term |
 | `make timing` | placed timing at the slow corner, one session a mode |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make coefficients` | regenerates the Farrow coefficient package and table |
