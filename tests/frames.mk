@@ -116,9 +116,9 @@ dropout-limit-bound-bad: $(GATING_DIR)/cells.v
 	@grep -q '^DROPOUT fast-117188-lag FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_fill_bound/make.log \
 	  || { echo "no_fill_bound: the lag run did not fail"; exit 1; }
 
-# The early bound without its 7 n >> 6 terms, which compares remaining + head_wait - last_wait with 20 alone. Note
-# that remaining still holds one 7 n >> 6, so a header then counts as early up to 1024 n - 4 + (7 n >> 6) cycles
-# after the last one. Frame 0 after the 4,500 fills is dropped as late at both extremes, and the fast run must fail.
+# The early bound without its 7 n >> 6 term, a header early up to 1024 n - 4 cycles after the last one. Frame 0
+# after the 4,500 fills then counts as early at the fast extreme and is dropped as late, so the fast run must fail.
+# The slow run stays clear of the bound.
 dropout-limit-slack-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,no_early_slack,DROPOUT,DROPOUT_RUNS="fast-117188-last slow-117188-last")
 	@grep -q '^DROPOUT fast-117188-last FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_early_slack/make.log \
