@@ -507,6 +507,19 @@ def missing_frames():
     b.adc_set_period(8332)
     sequence_pass(b, 10, 2055, 117180, [6, ("skip", 1), 4],
                   numbered(117182, 117186) + [(117187, {"fill"})] + numbered(0, 3), 61)
+
+    # long pauses before frame 0
+    # A pause of 1,010 cycles puts frame 0's header about 10 cycles inside the early bound at either clk_adc
+    # period, so crossing jitter cannot carry it past the bound near 1,020 cycles.
+    long_delayed = numbered(117185, 117186) + [(117187, {"fill"}), (0, {"late"})] + numbered(1, 2)
+    for pass_number, period, seconds, pause, seed in ((11, 8332, 2058, 931, 67), (12, 8334, 2062, 1010, 69)):
+        b.adc_set_period(period)
+        sequence_pass(b, pass_number, seconds, 117183, [3, ("pause", pause), 3], long_delayed, seed)
+
+    # control after 117,188 frames
+    b.adc_set_period(8332)
+    sequence_pass(b, 13, 2059, 117184, [3, ("pause", 1010), 3],
+                  numbered(117186, 117187) + [(0, {"fill"}), (0, {"late"})] + numbered(1, 2), 71)
     b.watchdog = b.cursor + 3000
     return b, b.cursor + 100
 
