@@ -455,8 +455,8 @@ The bench runs, twelve in all and under 40 s together, are:
      - each reset alone and all together at the minimum length, in mid-traffic, from random states, at each pointer value, in each cycle of a pointer change and of an AXI access
      - later frames match the model, accepted accesses all complete, nothing is accepted during a reset, an access in the first cycle after each release completes
    * - ``missing_frames``
-     - 1, 2 and 4 missing frames in a row at both Doppler extremes
-     - that many fills, no overflow, all later frames delivered
+     - 1, 2 and 4 missing frames in a row at both Doppler extremes, and pauses of 393 to 1,010 cycles before frame 0 after seconds of 117,187 and 117,188 frames, before frame 117,187 and inside a second
+     - that many fills, no overflow, all later frames delivered, and a delayed frame after its fill dropped as late
    * - ``long_dropout``
      - 80 and 200 missing frames at both Doppler extremes
      - one fill per missing frame, no overflow after the dropout
