@@ -6,7 +6,8 @@ FRAMES_RTL ?= rtl
 FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FRAMES_RTL)/%,$(GATING_RTL))
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad
+.PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad \
+  queue-wait
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -77,6 +78,22 @@ adc-reset-race: $(GATING_DIR)/cells.v
 	  code=$$?; seconds=$$(( $$(date +%s) - start )); log=$(FRAMES_DIR)/adc_reset_race/run.log; \
 	  grep '^ERROR\|^reset\|^adc_state_sync\|^LOG_COUNT' $$log | head -24; \
 	  verdict=$$(grep -h '^ADC RESET RACE \(PASS\|FAIL\)' $$log || echo 'ADC RESET RACE FAIL (no verdict)'); \
+	  echo "$$verdict, exit $$code, $$seconds s"; [ $$code -eq 0 ] && echo "$$verdict" | grep -q PASS
+
+# HEADER WAITS IN THE QUEUE
+# The frame buffer alone, with clk_adc 1 ps faster than clk_dsp and its phase drawn from the seed. Headers are
+# taken from an empty queue, from bursts of two to four taken 200 to 900 cycles apart, past the full count of
+# 4,095, and after a restart of each kind with four headers held. About 130,000 clk_dsp cycles.
+QUEUE_WAIT_TIMEOUT ?= 120
+QUEUE_WAIT_SEED ?= 1
+
+queue-wait: $(GATING_DIR)/cells.v
+	$(call frames_build,queue_wait,QUEUE WAIT FAIL: the bench does not build)
+	@start=$$(date +%s); timeout $(QUEUE_WAIT_TIMEOUT) $(FRAMES_DIR)/queue_wait/obj/queue_wait +seed=$(QUEUE_WAIT_SEED) \
+	  > $(FRAMES_DIR)/queue_wait/run.log 2>&1; \
+	  code=$$?; seconds=$$(( $$(date +%s) - start )); log=$(FRAMES_DIR)/queue_wait/run.log; \
+	  grep '^ERROR\|^seed\|^crossing' $$log | head -24; \
+	  verdict=$$(grep -h '^QUEUE WAIT \(PASS\|FAIL\)' $$log || echo 'QUEUE WAIT FAIL (no verdict)'); \
 	  echo "$$verdict, exit $$code, $$seconds s"; [ $$code -eq 0 ] && echo "$$verdict" | grep -q PASS
 
 # BAD CASES
