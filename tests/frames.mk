@@ -7,7 +7,7 @@ FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FR
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
 .PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad \
-  queue-wait
+  queue-wait queue-wait-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -140,3 +140,9 @@ dropout-limit-slack-bad: $(GATING_DIR)/cells.v
 	$(call frames_bad,dropout-limit,no_early_slack,DROPOUT,DROPOUT_RUNS="fast-117188-last slow-117188-last")
 	@grep -q '^DROPOUT fast-117188-last FAIL ([0-9]* errors), exit 0, ' $(FRAMES_DIR)/bad/no_early_slack/make.log \
 	  || { echo "no_early_slack: the fast run did not fail"; exit 1; }
+
+# Each entry's wait counted only at the head of the queue. The headers behind the head must fail.
+queue-wait-bad: $(GATING_DIR)/cells.v
+	$(call frames_bad,queue-wait,wait_at_head,QUEUE WAIT)
+	@grep -q '^ERROR.* at its take, not .* as counted from its push$$' $(FRAMES_DIR)/bad/wait_at_head/make.log \
+	  || { echo "wait_at_head: no header behind the head failed"; exit 1; }
