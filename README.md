@@ -103,7 +103,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: `make sims`, the two frame-path benches, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
+| `make ci` | the test command of `.ci/run`: `make sims`, the three frame-path benches, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
 | `make signoff` | the flow to the GDS where its inputs changed, then `signoff run signoff/drfe.toml` with `make handoff` and the own checks (with their bad cases) beside it on four threads, their output in `build/own_checks.log`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is `signoff run signoff/drfe.toml --release --out build/signoff/release` after that, in a run of its own |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, database and DEF, LEF abstract, Liberty models of func, shift and capture at the slow, typical and fast corners, netlist, SPEF at maximum and minimum RC, the constraints of each mode and the scan chain description with the test protocol ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-timing-check`, `make handoff-lef-check` | each model against flat timing of the same database (writes [runs/handoff.rst](runs/handoff.rst)), and the LEF against the database and the GDS; each has a `-bad` target that must fail |
@@ -117,6 +117,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
 | `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
 | `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and twelve dropout runs (4,520 missing frames at both Doppler extremes inside a second and across the end of a 117,187-frame second, 4,800 at the fast extreme where the fill timer lags a frame, inside a second and across the end of a 117,188-frame second, 4,607 and 4,608 across the end of a 117,187-frame second at the slow extreme, 4,500 ending with frame 117,187 of a 117,188-frame second at both extremes, and 1,766 missing frames followed by 26 frames and 4,500 followed by 3, each before a lone missing frame 117,187 of a 117,188-frame second, at the fast extreme; about 10 to 20 s a run, four at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail, `make dropout-limit-bound-bad` runs it without rule 1's 4,608-fill bound and `make dropout-limit-slack-bad` without the early bound's `(7 n >> 6)` term |
+| `make queue-wait`, `make queue-wait-bad` | own bench of the frame buffer alone, which checks `head_wait` at each take for headers taken from an empty queue, for bursts of two to four headers taken hundreds of cycles apart (each counted from its own push), past the full count of 4,095 and after each kind of data-path restart, in about 130,000 clk_dsp cycles. `make queue-wait-bad` runs it with each wait counted only at the head of the queue and must fail |
 | `make timing` | placed timing at the slow corner, one session a mode |
 | `make vectors` | regenerates `tb/vectors/` from the reference model |
 | `make coefficients` | regenerates the Farrow coefficient package and table |
