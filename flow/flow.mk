@@ -31,6 +31,7 @@ timing: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/reports/timing_$(mode).rpt)
 
 # SYNTHESIS
 # ORFS synthesis only. The platform bars the scan clock gate, so the list is given again without it.
+FLOW_SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 $(FLOW_BUILD)/1_synth.stamp: FORCE
 	@$(FLOW_STAMP) $@ $(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl flow/abc.script
 
@@ -38,7 +39,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
 	@mkdir -p $(FLOW_LOG)
 	/usr/bin/time -f "synth %e s" -a -o $(FLOW_LOG)/times.txt \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
-	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2" \
+	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" \
 	  do-yosys-canonicalize do-yosys > $(FLOW_LOG)/synth.log 2>&1 || (tail -30 $(FLOW_LOG)/synth.log; exit 1)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 

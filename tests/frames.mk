@@ -7,7 +7,7 @@ FRAMES_SOURCES = $(GATING_DIR)/cells.v $(GATE_SRAM_MODELS) $(patsubst rtl/%,$(FR
 FRAMES_VERILATOR = $(GATE_VERILATOR) -O3 --x-assign unique --x-initial unique -Itests -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
 .PHONY: adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad dropout-limit-bound-bad dropout-limit-slack-bad \
-  queue-wait queue-wait-bad
+  dropout-limit-gates dropout-limit-gates-bad queue-wait queue-wait-bad
 
 # $(1) bench, $(2) verdict line for a failed build: builds build/frames/$(1)/obj/$(1)
 define frames_build
@@ -64,6 +64,40 @@ dropout-limit: $(GATING_DIR)/cells.v
 	  echo "$$verdict, exit $$code, $$seconds s"; \
 	  if [ $$code -ne 0 ] || ! echo "$$verdict" | grep -q PASS; then status=1; fi; \
 	done; exit $$status
+
+# THE EARLY BOUND ON THE FINAL NETLIST
+# The runs that end with frame 117,187 of a 117,188-frame second at the fast extreme (a lone missing frame after
+# 1,766 and after 4,500 missing frames, and 4,500 missing frames that end with it), on the netlist of the final
+# stage with the kit's cell models (functional, no delays) in place of the RTL. The bench drives and reads only the
+# block's ports. About 20 minutes, three runs at once.
+FRAMES_GATE_DIR := $(FRAMES_DIR)/gates
+DROPOUT_GATE_RUNS ?= fast-117188-1766-26 fast-117188-4500-3 fast-117188-last
+
+dropout-limit-gates:
+	$(gate_netlist)
+	$(call gate_models,$(FRAMES_GATE_DIR),$(GATE_NETLIST))
+	@$(MAKE) --no-print-directory dropout-limit FRAMES_DIR=$(FRAMES_GATE_DIR) DROPOUT_RUNS="$(DROPOUT_GATE_RUNS)" \
+	  DROPOUT_TIMEOUT=3600 FRAMES_SOURCES="$(FRAMES_GATE_DIR)/netlist.v $(FRAMES_GATE_DIR)/cells.v $(GATE_SRAM_MODELS)"
+
+# The runs must fail on the netlist that synthesis makes of the RTL without the early bound's 7 n >> 6 term
+# (tests/cases/frames/no_early_slack.diff), where frame 0 after the 4,500-frame run is dropped as late.
+FRAMES_GATE_BAD := $(FRAMES_GATE_DIR)/bad
+
+dropout-limit-gates-bad:
+	@rm -rf $(FRAMES_GATE_BAD); mkdir -p $(FRAMES_GATE_BAD); cp -r rtl $(FRAMES_GATE_BAD)/rtl
+	@patch -s -f -p0 -d $(FRAMES_GATE_BAD) < tests/cases/frames/no_early_slack.diff \
+	  || { echo "no_early_slack: change does not apply"; exit 1; }
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FRAMES_GATE_BAD)/orfs) \
+	  VERILOG_FILES="$(sort $(abspath $(patsubst rtl/%,$(FRAMES_GATE_BAD)/rtl/%,$(wildcard rtl/*.sv))))" \
+	  NUM_CORES=4 DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys \
+	  > $(FRAMES_GATE_BAD)/synth.log 2>&1 || { tail -20 $(FRAMES_GATE_BAD)/synth.log; exit 1; }
+	@$(MAKE) --no-print-directory dropout-limit-gates FRAMES_GATE_DIR=$(FRAMES_GATE_BAD)/gates \
+	  GATE_NETLIST=$(FRAMES_GATE_BAD)/orfs/results/ihp-sg13g2/drfe/base/1_2_yosys.v DROPOUT_GATE_RUNS=fast-117188-last \
+	  > $(FRAMES_GATE_BAD)/make.log 2>&1; \
+	grep '^DROPOUT\|^ERROR' $(FRAMES_GATE_BAD)/make.log | head -12; \
+	grep -q '^DROPOUT fast-117188-last FAIL ([0-9]* errors), exit 0, ' $(FRAMES_GATE_BAD)/make.log \
+	  || { echo "no_early_slack: the run on the netlist did not fail"; exit 1; }
+	@echo "no_early_slack: fails on the netlist as it should"
 
 # CLK_ADC RESET AGAINST A HEADER TAKE
 # The bench holds a stage inside the frame buffer, so it must find that synchronizer there.
