@@ -6,7 +6,7 @@ The RTL is frozen, and the die is 2,251.20 x 1,406.16 um (3.166 mm\ :sup:`2`).
 The chip carries four copies, one per band and polarization.
 Ports, registers and behavior are specified in the `interface specification <interface.rst>`__, and the design and its budgets in the `specification <specification.rst>`__.
 
-Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-21 (run signoff-15 at commit 6876438) by the command given with it.
+Unless a figure names another source, it was measured on the routed database ``build/flow/6_final.odb`` of layout final-23 (run signoff-17 at commit 7330df4) by the command given with it.
 The views are rebuilt from whichever database is current by ``make handoff``.
 
 Hand-off views
@@ -221,21 +221,21 @@ The means come from ``make handoff`` (``INSERTION`` lines of the func sessions),
      - latest (ns)
    * - ``clk_dsp``
      - slow / typ / fast
-     - 2.395 / 1.552 / 1.060
-     - 2.082 / 1.346 / 0.918
-     - 2.557 / 1.663 / 1.145
+     - 2.398 / 1.552 / 1.060
+     - 2.081 / 1.337 / 0.912
+     - 2.562 / 1.653 / 1.139
    * - ``clk_adc``
      - slow / typ / fast
-     - 2.181 / 1.411 / 0.964
-     - 1.979 / 1.271 / 0.865
-     - 2.425 / 1.549 / 1.089
+     - 2.191 / 1.413 / 0.965
+     - 2.062 / 1.323 / 0.904
+     - 2.372 / 1.521 / 1.072
    * - ``clk_cfg``
      - slow / typ / fast
-     - 2.342 / 1.490 / 1.013
-     - 2.289 / 1.457 / 0.989
-     - 2.384 / 1.519 / 1.030
+     - 2.393 / 1.516 / 1.025
+     - 2.348 / 1.489 / 1.007
+     - 2.433 / 1.543 / 1.040
 
-In shift mode scan_clk reaches the registers 2.425 ns (slow), 1.557 ns (typ) and 1.063 ns (fast) after its port, on average.
+In shift mode scan_clk reaches the registers 2.444 ns (slow), 1.570 ns (typ) and 1.074 ns (fast) after its port, on average.
 The timing models carry the earliest and latest figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every setup, hold and clock-to-output arc is counted from the clock port, so the chip's tree need only balance the ports.
 
 Port budgets
@@ -400,19 +400,19 @@ Power is the bench's workload at the typical corner, from the activity of the id
      - VSS drop
      - source
    * - TopMetal2 crossings every 200 um
-     - 87.4 mW (bench workload)
-     - 1.42 mV (0.119%)
-     - 1.65 mV (0.138%)
-     - ``make ir-crossings`` on final-21
+     - 90.3 mW (bench workload)
+     - 1.36 mV (0.113%)
+     - 1.18 mV (0.098%)
+     - ``make ir-crossings`` on final-23
    * - every TopMetal1 strap along its length
-     - sign-off workload (73.1 mW in its power check)
-     - 1.10 mV (0.09%)
-     - 1.33 mV (0.11%)
-     - run signoff-15 on final-21
+     - sign-off workload (75.7 mW in its power check)
+     - 1.04 mV (0.087%)
+     - 0.91 mV (0.076%)
+     - run signoff-17 on final-23
 
 Scaled to the same power, the crossings add about 0.1 mV to the drop with every strap fed, so the drop inside the block stays within its 3% either way.
 The chip grid's drop up to the crossings adds to it, so the chip's share must leave room for the block's 3%.
-Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 6.5% (5.55 mW against 85.38 mW; idle-power check on final-21 in signoff-15).
+Idle power of the standard cells (clocks running, no pass armed) is at most 15% of full load, and measured at 6.8% (6.00 mW against 88.36 mW; idle-power check on final-23 in signoff-17).
 
 Four copies
 -----------
@@ -436,7 +436,7 @@ The block's sign-off and the views leave these to the chip:
 
 These figures rest on estimates:
 
-* The IR drop, on the bench's workload (87.4 mW), the assumed crossings and ideal feed points.
-* The sign-off's IR figure of 0.11%, on every strap fed along its whole length.
+* The IR drop, on the bench's workload (90.3 mW), the assumed crossings and ideal feed points.
+* The sign-off's IR figure of 0.087%, on every strap fed along its whole length.
 * The idle-power ratio, on the bench's workload as full load.
 * The parasitic corners, on the nominal extraction scaled by 1.12 and 0.88 in capacitance only.

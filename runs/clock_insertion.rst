@@ -231,3 +231,60 @@ The two skew rounds took 29 and 9 chain buffers off the macro clock pins and add
      - 0.029 / 0.097 / 0.157
 
 The own clock check passes all 18 lines on final-21: clk_dsp skew 0.475 ns, clk_adc 0.445 ns and clk_cfg 0.414 ns at worst, under 0.6 ns.
+
+Final-22 and final-23 (issue 31's RTL)
+--------------------------------------
+
+Final-22 is the layout of issue 31's RTL (commit f7744f7), built from the RTL by the same flow in a clean clone, with no stage run twice.
+The first skew round took 60 chain buffers off and the second 15, and the latest clk_dsp sinks were then 289 registers below one clock gate of Farrow lane 1 (``u_lane1.g_component[1]``), with no delay chain above them: below the gate their path ran through three ``sg13g2_buf_8`` cells (``clk_split_35``, ``clk_split_36``, ``clk_split_55``) that the tree stage adds where a net has more than 8 loads.
+The own clock check in signoff-16 read clk_dsp's latest sink at 2.709 ns in func and capture and 2.753 ns in shift, over the 2.7 ns cap; every other line passed.
+On final-22's routed database with its sign-off extraction, making those three cells ``sg13g2_buf_16`` took the latest sink to 2.630 ns (func, slow) in an OpenROAD session that was not committed.
+The second skew round now makes every ``sg13g2_buf_8`` above a sink later than the window's top (2.57 ns on clk_dsp) an ``sg13g2_buf_16`` before it balances (``flow/skew_eco.tcl``, 2b8ecee); on final-22's first-round database that was 11 cells, and the round then took 12 chain buffers off.
+Final-23 is final-22 rebuilt from the second skew round on, in the same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_dsp latest (func / shift)
+     - clk_dsp mean (func)
+     - clk_adc latest, skew (func)
+     - clk_cfg gap (func / shift / capture)
+   * - tree stage (flow's report, placement estimates; both layouts)
+     - 3.246 / not read
+     - 2.874
+     - 2.599, 0.291
+     - not read
+   * - routed (flow's report, before the clock ECO; both layouts)
+     - 2.911 / not read
+     - 2.583
+     - 2.438, 0.303
+     - not read
+   * - first round (flow's report; both layouts)
+     - 2.765 / not read
+     - 2.494
+     - 2.438, 0.303
+     - not read
+   * - final-22, second round (flow's report)
+     - 2.721 / not read
+     - 2.480
+     - not read
+     - not read
+   * - final-22, final (clock check in signoff-16)
+     - 2.709 / 2.753
+     - 2.477
+     - 2.438, 0.304
+     - 0.030 / 0.132 / 0.176
+   * - final-23, second round with the upsizing (flow's report)
+     - 2.618 / not read
+     - 2.455
+     - 2.438, 0.303
+     - not read
+   * - final-23, final (clock check in signoff-17)
+     - 2.619 / 2.686
+     - 2.455
+     - 2.427, 0.306
+     - 0.055 / 0.141 / 0.209
+
+The own clock check passes all 18 lines on final-23: clk_dsp skew 0.481 ns, clk_adc 0.306 ns and clk_cfg 0.371 ns at worst, under 0.6 ns.
+In shift, clk_dsp's latest sink is 14 ps under the cap.

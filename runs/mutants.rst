@@ -209,3 +209,32 @@ The draws of func-27 (the RTL at 35f9ea7) and signoff-15 (final-21's netlists at
 
 Both runs drew the same mutants (each run's mutants.csv, compared line by line), and none of them falls on the new lines, so no mutant measured the bench's new cases.
 The early bound's slack term has a bad case of its own instead: ``make dropout-limit-slack-bad`` applies ``tests/cases/frames/no_early_slack.diff`` (the bound at 128 cycles without the slack) and must see the fast run of 4,500 missing frames that end with frame 117,187 of a 117,188-frame second fail, which it does (frame 0 logged late).
+
+Issue 31's RTL
+--------------
+
+Issue 31 added a 12-bit wait counter to each header queue entry of the frame buffer and the wait of the last header taken to the time tags unit.
+func-35 (``make ci`` on f7744f7) and signoff-16 (final-22's netlists at f7744f7) drew the same mutants as func-27 and gave the same verdicts as each other (each run's mutants.csv, compared line by line).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules, main bench alone
+     - control, main bench alone
+     - with the gating bench
+     - set aside by rule
+   * - func-35 (f7744f7, ``make ci THREADS=6``)
+     - 26 of 30 (86.7%); survivor 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - pass
+     - 11, 18, 29
+   * - signoff-16 (final-22, f7744f7)
+     - 26 of 30 (86.7%); survivor 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - pass
+     - 11, 18, 29
+
+Mutant 29 (``u_loop_filter.proportional_delay`` never reset), a survivor in func-27 and signoff-15, was set aside by the sign-off's rule in both runs, with the same version of ``signoff`` (1.6d), and replaced by a mutant that the benches caught; that brings the main bench alone to 26 of 30, the release bar.
+Why the rule decided mutant 29 in these runs and not in func-27 was not established; the sign-off's documentation says that this analysis may not finish on a large design, and the mutant then stays a survivor.
+None of the drawn mutants falls on issue 31's new lines; the new behaviour has its own bad cases (``make queue-wait-bad``, ``make dropout-limit-slack-bad``, ``make dropout-limit-gates-bad``).

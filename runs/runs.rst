@@ -557,3 +557,53 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - clean
      - 965,130
      - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks; ``make signoff`` status 0 in 34 minutes
+   * - func-35
+     - f7744f7, ``make ci THREADS=6`` in a checkout with an empty ``build/``, beside final-22's flow
+     - ``make ci``: the sims, the three frame-path benches, the flow to placement with the floorplan check and ``--early``, and the function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - status 0: bench 18 of 18 (47 s beside the flow), coverage 99.5% of lines and 98.5% of branches, mutants 26 of 30 (86.7%) and 17 of 20 (85.0%) by the main bench alone, synthesized cells 47,516 (`mutants <mutants.rst>`__)
+   * - final-22
+     - f7744f7 (issue 31's RTL) from the RTL to the GDS in a clean clone, 4 early and 12 late threads, 63 minutes by the stage times
+     - every stage from the RTL
+     - +0.079 after the tree, -0.931 (TNS -84.2) at global route, -0.637 before the timing ECO, -0.056 before the setup ECO, +0.204 after it, +0.241 in signoff-16
+     - 0 in signoff-16
+     - +0.014 in signoff-16 (shift fast; func fast +0.021)
+     - 15 after the first global route (Metal3 9, Metal4 1, Metal5 5), 39 after the second (Metal2 6, Metal3 22, Metal4 8, Metal5 3)
+     - 0
+     - 977,550 final (sign-off figure cell_area_um2)
+     - `clock insertion <clock_insertion.rst>`__: clk_dsp latest sink 2.709 ns (func) and 2.753 ns (shift), over the 2.7 ns cap; no stage was run twice
+   * - signoff-16
+     - f7744f7, the clone of final-22, ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - sign-off
+     - +0.241 (func and capture, slow; ``u_lane0.g_component[0].g_branch[1].partial[30]``)
+     - 0
+     - +0.014 (shift fast)
+     -
+     - clean
+     - 977,550
+     - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks; ``make signoff`` status 1 on the own clock check alone (clk_dsp insertion 2.709 / 2.753 ns), every other own check passing and every bad case failing
+   * - final-23
+     - 2b8ecee (the upsizing in the second skew round), the clone of final-22 fast-forwarded, every stage from the second skew round on, 12 threads, 34 minutes by the stage times
+     - from the second skew round
+     - +0.079 after the tree and -0.931 at global route (final-22's stages), -0.638 before the timing ECO, -0.049 before the setup ECO, +0.265 after it, +0.265 in signoff-17
+     - 0 in signoff-17
+     - +0.010 in signoff-17 (shift fast; func fast +0.059)
+     - final-22's: 39 after the second global route
+     - 0
+     - 979,065 final (sign-off figure cell_area_um2)
+     - `clock insertion <clock_insertion.rst>`__: 11 ``sg13g2_buf_8`` clock buffers made ``sg13g2_buf_16``; clk_dsp latest sink 2.619 ns (func) and 2.686 ns (shift)
+   * - signoff-17
+     - 7330df4, the clone of final-23 fast-forwarded (no flow input changed), ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - sign-off
+     - +0.265 (func and capture, slow; ``u_poly_engine.phase_odd[31]``)
+     - 0
+     - +0.010 (shift fast)
+     -
+     - clean
+     - 979,065
+     - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks; ``make signoff`` status 0 in 52 minutes

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Eight whole runs of ``make signoff`` have reached a verdict, and signoff-10 ran the same steps side by side.
+Whole runs of ``make signoff`` that reached a verdict are listed here, and signoff-10 ran the same steps side by side.
 Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the own checks with their bad cases; in signoff-7 the sign-off step ran on its own after ``make signoff``, and in signoff-9 to signoff-11 beside the hand-off and own checks (below; from 9660ec5 ``make signoff`` runs them so).
 
 .. list-table::
@@ -84,8 +84,20 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - clean clone of f8dfd44 (issue 27's RTL) placed beside the lock copy, every stage from the RTL to the GDS with no stage run twice, then fast-forwarded to 6876438 (tests and documents only, no flow input changed) and ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
      - final-21 (`clock insertion <clock_insertion.rst>`__)
      - **SIGNOFF PASS**, 29 checks pass (DRC in 1,446 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 25 of 30 and 17 of 20, gatesim 24 of 24, power 73.1 mW, IR 0.11%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-15.txt>`__); ``make signoff`` ended with status 0, every own check passing and every bad case failing
+   * - signoff-16
+     - f7744f7
+     - clean clone of f7744f7 (issue 31's RTL) placed beside the lock copy, every stage from the RTL to the GDS with no stage run twice, then ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - final-22 (`clock insertion <clock_insertion.rst>`__)
+     - **SIGNOFF PASS**, 29 checks pass (DRC in 1,974 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 26 of 30 and 17 of 20, gatesim 24 of 24, power 75.6 mW, IR 0.087%; frozen, rebuilt, levels, faults and record not applicable), record written and then replaced by signoff-17's (`console <signoff-16.txt>`__); ``make signoff`` ended with status 1 on the own clock check alone (clk_dsp's latest sink 2.709 ns in func and capture, 2.753 ns in shift, over the 2.7 ns cap), every other own check passing and every bad case failing
+   * - signoff-17
+     - 7330df4
+     - the clone of final-22 fast-forwarded to 2b8ecee, ``make gds`` (the second skew round and every stage after it), then fast-forwarded to 7330df4 (own checks and documents, no flow input changed) and ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
+     - final-23 (`clock insertion <clock_insertion.rst>`__)
+     - **SIGNOFF PASS**, 29 checks pass (DRC in 1,700 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 26 of 30 and 17 of 20, gatesim 24 of 24, power 75.7 mW, IR 0.087%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-17.txt>`__); ``make signoff`` ended with status 0 in 52 minutes, every own check passing (the clock check on all 18 lines, ``make dropout-limit-gates`` on final-23's netlist) and every bad case failing
 
-``runs/signoff.csv`` holds the figures recorded by signoff-15, and `signoff-15.txt <signoff-15.txt>`__, `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-17, and `signoff-17.txt <signoff-17.txt>`__, `signoff-16.txt <signoff-16.txt>`__, `signoff-15.txt <signoff-15.txt>`__, `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+signoff-17's sign-off step took 33 minutes, most of it in gatesim (1,957 s), mutants (1,735 s) and DRC (1,700 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the stages from the second skew round on took 34 minutes by the stage times on 12 threads.
+signoff-16's sign-off step took 33 minutes, most of it in gatesim (1,839 s), DRC (1,974 s) and mutants (1,781 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the clone's flow took 63 minutes from the RTL to the GDS by the stage times (4 threads to placement, 12 after it).
 signoff-15's sign-off step took 34 minutes, most of it in gatesim (1,603 s), DRC (1,446 s, clean, density not checked) and mutants (1,496 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the clone's flow took 51 minutes from the RTL to the GDS by the stage times (4 threads to placement, 12 after it).
 signoff-14's sign-off step took 33 minutes, most of it in DRC (1,454 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4; the clone's flow took 24 minutes from the RTL through detailed routing (4 threads to the global route, 12 after it), and the stages from the clock ECO on took 35 to 45 minutes each time they ran.
 signoff-12's sign-off step took 36 minutes, most of it in DRC (1,518 s, clean, density not checked), on 11 threads with the hand-off views and own checks beside it on 4.
@@ -141,6 +153,84 @@ Checks
      - open: 68 slew and 13 capacitance pins over at the slow corner, 38 slew at typical, 4 at fast; no fanout miss
 
 The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip's feed points are not known yet, so the figure says little about the grid.
+
+Timing of signoff-17
+--------------------
+
+Worst slack in ns (final-23, 7330df4), the sign-off's figures (setup counts recovery and output paths too); no endpoint misses in any mode or corner.
+The worst setup path at the slow corner runs from ``u_poly_engine.last`` to ``u_poly_engine.phase_odd[31]`` in the polynomial engine, and the worst hold path at the fast corner from ``u_registers.response_rdata[26]`` to ``u_axi_slave.response_rdata_first[26]`` in shift mode, where scan_clk clocks both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.265
+     - +2.667
+     - +3.117
+     - +0.134
+     - +0.098
+     - +0.059
+   * - capture
+     - +0.265
+     - +2.667
+     - +3.117
+     - +0.250
+     - +0.140
+     - +0.076
+   * - shift
+     - +16.229
+     - +18.854
+     - +20.325
+     - +0.049
+     - +0.035
+     - +0.010
+
+The hold margin of 10 ps in shift is the thinnest of the recent layouts (signoff-16: 14 ps, signoff-15: 42 ps).
+
+Timing of signoff-16
+--------------------
+
+Worst slack in ns (final-22, f7744f7), the sign-off's figures (setup counts recovery and output paths too); no endpoint misses in any mode or corner.
+The worst setup path at the slow corner runs from ``u_lane0.g_component[0].offset_tap[17]`` to ``u_lane0.g_component[0].g_branch[1].partial[30]`` in Farrow lane 0, and the worst hold path at the fast corner from ``u_registers.response_rdata[26]`` to ``u_axi_slave.response_rdata_first[26]`` in shift mode, where scan_clk clocks both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func
+     - +0.241
+     - +2.691
+     - +3.131
+     - +0.145
+     - +0.066
+     - +0.021
+   * - capture
+     - +0.241
+     - +2.691
+     - +3.131
+     - +0.145
+     - +0.066
+     - +0.021
+   * - shift
+     - +16.233
+     - +18.854
+     - +20.321
+     - +0.059
+     - +0.041
+     - +0.014
 
 Timing of signoff-15
 --------------------
