@@ -596,6 +596,7 @@ Counters reset at a pass start and wrap.
 
 Table writes go to the loading table only.
 The register port serves one AXI access at a time: the slave accepts a write (``awvalid`` and ``wvalid`` both high) or a read, never both in one cycle, and a write first when both are waiting.
+A write is waiting only when both its address and its data are presented. A read presented beside a write address without its data, or write data without its address, is accepted and answered, and the write is accepted once its other half arrives.
 Every accepted access completes with OKAY or SLVERR.
 
 Where requests meet
@@ -622,6 +623,9 @@ Where requests meet
    * - register port
      - AXI write and read waiting together
      - write first
+   * - register port
+     - AXI read beside a write address alone or write data alone
+     - the read is accepted and answered, and the write waits for its other half
    * - pass state
      - ARM write and pass end in one cycle
      - end first, then armed

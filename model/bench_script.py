@@ -17,7 +17,7 @@ OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_STRICT, OP_RESET, OP_PPS, OP_PPS_CHECK = 1, 
 OP_LOG_CHECK, OP_PAIR_COUNT, OP_LOG_SWEEP, OP_RECORD_BIT, OP_RECORD_SEGMENT = 8, 9, 10, 11, 12
 OP_CHECK_STEP, OP_CHECK_ONE, OP_FIGURE_RATE, OP_FIGURE_LOOP, OP_ACCESS_RESET, OP_NOTE = 13, 14, 15, 16, 17, 18
 OP_READ_EITHER, OP_RECORD_BELOW, OP_BOTH, OP_TEST_MODE = 19, 20, 21, 22
-OP_RESET_PRESENTED, OP_PASS_COUNTS, OP_LOG_EXPECT = 23, 24, 25
+OP_RESET_PRESENTED, OP_PASS_COUNTS, OP_LOG_EXPECT, OP_HALF_WRITE = 23, 24, 25, 26
 OP_END = 0xFF
 
 # ADC OPCODES
@@ -225,6 +225,16 @@ class Builder:
         """A write and a read presented in the same cycle."""
         self.op(OP_BOTH, write_address, data & MASK32, read_address, expect & MASK32, mask & MASK32,
                 cost=2 * ACCESS_CYCLES)
+
+    def read_beside_half_write(self, write_address, data, read_address, before, after, mask=MASK32, data_first=False):
+        """A read presented beside the address alone of a write, or with data_first its data alone.
+
+        The read gives before while the other half is withheld. That half then comes, the write is answered OKAY,
+        and a second read of read_address gives after. The cost holds the three accesses and the cycles in which
+        the half stays alone.
+        """
+        self.op(OP_HALF_WRITE, write_address | int(data_first) << 12, data & MASK32, read_address, before & MASK32,
+                after & MASK32, mask & MASK32, cost=4 * ACCESS_CYCLES)
 
     def note(self, code):
         self.op(OP_NOTE, code)

@@ -161,6 +161,17 @@ def idle():
     b.write(bs.LOG_ADDR, 0)
     b.write(bs.TABLE_ADDR, 0x035)
 
+    # a read beside a write address alone or write data alone
+    b.read_beside_half_write(LOOP_GAIN, 0x0000_5AC3, LOOP_GAIN, 0, 0x5AC3, 0xFFFF)
+    b.read_beside_half_write(bs.LOG_ADDR, 0x0000_0047, bs.LOG_ADDR, 0, 0x47, 0xFF, data_first=True)
+    b.read_beside_half_write(bs.TABLE_ADDR, 0x0000_01C2, ID, ID_VALUE, ID_VALUE)
+    b.read_beside_half_write(LOOP_GAIN, 0x0000_0C3A, ID, ID_VALUE, ID_VALUE, data_first=True)
+    b.read(bs.TABLE_ADDR, 0x1C2, 0x1FF)
+    b.read(LOOP_GAIN, 0x0C3A, 0xFFFF)
+    b.write(LOOP_GAIN, 0)
+    b.write(bs.LOG_ADDR, 0)
+    b.write(bs.TABLE_ADDR, 0x035)
+
     # addresses outside the map
     for address in (0x050, 0x054, 0x0FC, 0x400, 0xFFC, 0x001, 0x006, 0x02E):
         b.write(address, 0xFFFF_FFFF, resp=SLVERR)

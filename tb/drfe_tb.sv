@@ -45,6 +45,7 @@ module drfe_tb;
   localparam logic [7:0] OP_RESET_PRESENTED = 8'h17;
   localparam logic [7:0] OP_PASS_COUNTS = 8'h18;
   localparam logic [7:0] OP_LOG_EXPECT = 8'h19;
+  localparam logic [7:0] OP_HALF_WRITE = 8'h1A;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // REGISTER MAP
@@ -1064,6 +1065,132 @@ module drfe_tb;
     axi_idle();
   endtask
 
+  // A read beside one half of a write, the address alone or (argument bit 12) the data alone. The read
+  // is accepted and answered while the other half is withheld, and the write is accepted whole once
+  // that half arrives. The read address is then read again, so a read of the written register gives
+  // the old value beside the half and the new one after the write.
+  localparam int ANSWER_CYCLES = 400;     // clk_cfg cycles, the time-out of every access
+  localparam int WITHHELD_CYCLES = 4;
+
+  task automatic do_half_write(input logic [23:0] argument);
+    logic [11:0] write_address;
+    logic data_first;
+    logic [31:0] wdata;
+    logic [31:0] read_address;
+    logic [31:0] expect_before;
+    logic [31:0] expect_after;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int status;
+    logic hit;
+    logic r_done;
+    logic d_done;
+    logic w_done;
+    logic b_done;
+    string half;
+    string other;
+    write_address = argument[11:0];
+    data_first = argument[12];
+    wdata = cfg_data();
+    read_address = cfg_data();
+    expect_before = cfg_data();
+    expect_after = cfg_data();
+    mask = cfg_data();
+    half = data_first ? "write data" : "write address";
+    other = data_first ? "address" : "data";
+    r_done = 1'b0;
+    d_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+
+    // read beside one half
+    s_axi_awaddr = write_address;
+    s_axi_wdata = wdata;
+    s_axi_wstrb = 4'($urandom);
+    s_axi_awvalid = !data_first;
+    s_axi_wvalid = data_first;
+    s_axi_araddr = read_address[11:0];
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    for (int cycles = 0; cycles < ANSWER_CYCLES && !d_done; cycles++) begin
+      sample_point();
+      if (s_axi_bvalid) fail($sformatf("write of 0x%03h answered while only its %s was presented", write_address, half));
+      if (s_axi_rvalid && !r_done)
+        fail($sformatf("read of 0x%03h beside a %s alone: rvalid before the read was accepted", read_address[11:0], half));
+      if (s_axi_rvalid && r_done) begin
+        d_done = 1'b1;
+        if (trace_axi)
+          $display("cycle %0d: read 0x%03h beside a %s alone -> 0x%08h resp %0d in clk_cfg cycle %0d", dsp_cycle,
+                   read_address[11:0], half, s_axi_rdata, s_axi_rresp, cycles);
+        if (s_axi_rresp != OKAY || ((s_axi_rdata ^ expect_before) & mask) != 0)
+          fail($sformatf("read of 0x%03h beside a %s alone gave 0x%08h resp %0d, expected 0x%08h",
+                         read_address[11:0], half, s_axi_rdata, s_axi_rresp, expect_before));
+      end
+      cfg_next();
+      if ((s_axi_awvalid && edge_awready) || (s_axi_wvalid && edge_wready))
+        fail($sformatf("%s of a write to 0x%03h accepted without its %s", half, write_address, other));
+      if (s_axi_arvalid && edge_arready) begin
+        r_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (d_done) s_axi_rready = 1'b0;
+    end
+
+    // The read is withdrawn when it was never accepted, so that the write can still be checked.
+    if (!d_done) begin
+      fail($sformatf("read of 0x%03h beside a %s alone (write to 0x%03h) not %s within %0d clk_cfg cycles: %s",
+                     read_address[11:0], half, write_address, r_done ? "answered" : "accepted", ANSWER_CYCLES,
+                     "a write waits only when both its address and its data are presented"));
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+
+    // the half stays alone
+    for (int cycles = 0; cycles < WITHHELD_CYCLES; cycles++) begin
+      sample_point();
+      if (s_axi_bvalid) fail($sformatf("write of 0x%03h answered while only its %s was presented", write_address, half));
+      cfg_next();
+      if ((s_axi_awvalid && edge_awready) || (s_axi_wvalid && edge_wready))
+        fail($sformatf("%s of a write to 0x%03h accepted without its %s", half, write_address, other));
+    end
+
+    // the other half arrives
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (int cycles = 0; cycles < ANSWER_CYCLES && !b_done; cycles++) begin
+      sample_point();
+      if (s_axi_rvalid) fail($sformatf("rvalid during the write of 0x%03h", write_address));
+      if (s_axi_bvalid && !w_done) fail($sformatf("write of 0x%03h: bvalid before the write was accepted", write_address));
+      if (s_axi_bvalid && w_done) begin
+        b_done = 1'b1;
+        if (s_axi_bresp != OKAY)
+          fail($sformatf("write of 0x%03h completed after a %s alone answered %0d", write_address, half, s_axi_bresp));
+      end
+      cfg_next();
+      if ((s_axi_awvalid && edge_awready) != (s_axi_wvalid && edge_wready))
+        fail($sformatf("write of 0x%03h: address and data accepted apart", write_address));
+      if (s_axi_awvalid && edge_awready && s_axi_wvalid && edge_wready) begin
+        w_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (b_done) s_axi_bready = 1'b0;
+    end
+    if (trace_axi) $display("cycle %0d: write 0x%03h <- 0x%08h in halves, %s first", dsp_cycle, write_address, wdata, half);
+    if (!b_done)
+      fail($sformatf("write of 0x%03h not %s within %0d clk_cfg cycles of its %s", write_address,
+                     w_done ? "answered" : "accepted", ANSWER_CYCLES, other));
+    axi_idle();
+
+    // read address again
+    axi_read(read_address[11:0], data, resp, status, hit);
+    if (status != 0 || resp != OKAY || ((data ^ expect_after) & mask) != 0)
+      fail($sformatf("read of 0x%03h after the write of 0x%03h gave 0x%08h resp %0d (status %0d), expected 0x%08h",
+                     read_address[11:0], write_address, data, resp, status, expect_after));
+  endtask
+
   // TEST MODES
   // With scan_clk held low the fast-domain registers get no pulse in shift or at a mode change,
   // and two in each capture. So a PPS pulse that comes and goes in shift, or in capture before
@@ -1447,6 +1574,7 @@ module drfe_tb;
         OP_RESET_PRESENTED: do_reset_presented(argument);
         OP_PASS_COUNTS: do_pass_counts(int'(argument));
         OP_LOG_EXPECT: do_log_expect(int'(argument));
+        OP_HALF_WRITE: do_half_write(argument);
         OP_END: begin
           if (test == "idle") run_repeated_passes();
           finish_run();
