@@ -28,10 +28,11 @@ function:
 -include tests/gates.mk
 -include tests/gating.mk
 -include tests/frames.mk
+-include tests/bench.mk
 
 # CONTINUOUS INTEGRATION
 # The size check reads the synthesized netlist, so the flow runs before the function checks.
-ci: sims adc-reset-race dropout-limit queue-wait flow-ci function
+ci: sims adc-reset-race dropout-limit queue-wait bench-bad flow-ci function
 
 # SIGN-OFF
 # The flow is rebuilt to the GDS where its inputs changed, then the sign-off run goes with the hand-off views and
@@ -40,7 +41,7 @@ ci: sims adc-reset-race dropout-limit queue-wait flow-ci function
 OWN_CHECKS = sims gating-bench gating-bench-bad check-floorplan clock-check clock-check-bad scan-shift scan-shift-bad \
   idle-power idle-power-bad topmetal2-check topmetal2-check-bad handoff-timing-check handoff-timing-check-bad \
   handoff-lef-check handoff-lef-check-bad ir-crossings adc-reset-race adc-reset-race-bad dropout-limit dropout-limit-bad \
-  dropout-limit-bound-bad dropout-limit-slack-bad dropout-limit-gates dropout-limit-gates-bad queue-wait queue-wait-bad
+  dropout-limit-bound-bad dropout-limit-slack-bad dropout-limit-gates dropout-limit-gates-bad queue-wait queue-wait-bad bench-bad
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. The hand-off views and the
 # own checks run beside the sign-off run, on OWN_THREADS, and their output follows the sign-off's at the end.
