@@ -238,3 +238,51 @@ func-35 (``make ci`` on f7744f7) and signoff-16 (final-22's netlists at f7744f7)
 Mutant 29 (``u_loop_filter.proportional_delay`` never reset), a survivor in func-27 and signoff-15, was set aside by the sign-off's rule in both runs, with the same version of ``signoff`` (1.6d), and replaced by a mutant that the benches caught; that brings the main bench alone to 26 of 30, the release bar.
 Why the rule decided mutant 29 in these runs and not in func-27 was not established; the sign-off's documentation says that this analysis may not finish on a large design, and the mutant then stays a survivor.
 None of the drawn mutants falls on issue 31's new lines; the new behaviour has its own bad cases (``make queue-wait-bad``, ``make dropout-limit-slack-bad``, ``make dropout-limit-gates-bad``).
+
+A read held behind half a write
+-------------------------------
+
+In ``rtl/drfe_axi_slave.sv`` line 117, ``!(s_axi_awvalid && s_axi_wvalid)`` in the ``arready`` term changed to ``!(s_axi_awvalid || s_axi_wvalid)`` holds a read back while only a write's address or only its data is presented.
+No drawn mutant fell there, and every bench run passed on it at 8e41e7e, because the bench presented a write's address and data together in every access.
+The interface specification now says that a write waits only when both halves are presented, and that a read beside one half is accepted and answered.
+The idle run checks this in four cases (the address alone and the data alone, reading back the written register and reading ID), each with no half accepted alone and the write accepted whole once its other half comes.
+
+``make bench-bad`` builds the main bench with Verilator on the RTL and on a copy with ``tests/cases/bench/read_behind_half_write.diff`` applied, and the idle run must pass on the first and fail on the second.
+Before the new cases it failed (``the idle run did not fail with its verdict``); with them the changed RTL gives four errors of this kind:
+
+.. code-block:: text
+
+   ERROR at 13539.792 ns (cycle 1624): read of 0x014 beside a write address alone (write to 0x014) not accepted within 400 clk_cfg cycles: a write waits only when both its address and its data are presented
+   BENCH FAIL (4 errors)
+   read_behind_half_write: the idle run fails as it should
+
+The mutants check drew again on the new bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules, main bench alone
+     - control, main bench alone
+     - with the gating bench
+     - set aside by rule
+   * - func-36 (2eeb899, ``make ci THREADS=3`` on cores 12 to 14 beside the flow)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - 28 of 30 and 18 of 20, pass
+     - 11, 18
+   * - ``.ci/run`` on a clean clone of 2eeb899 with an empty HOME (``make ci``, 8 threads on cores 12 to 14)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - 28 of 30 and 18 of 20, pass
+     - 11, 18
+   * - signoff-18 (final-24, 2eeb899, 8 threads)
+     - 25 of 30 (83.3%); survivors 29 and 31
+     - 17 of 20 (85.0%); survivors 99 and 101
+     - 28 of 30 and 18 of 20, pass
+     - 11, 18
+
+No mutant of these draws falls on the AXI slave's ``arready`` term, so the mutants check did not measure the new cases; ``make bench-bad`` does.
+Mutant 29 (``u_loop_filter.proportional_delay`` never reset) survived in all three runs, as in func-27 and signoff-15, while func-35, signoff-16 and signoff-17 set it aside by rule.
+The main bench alone therefore stays one short of the release bar of 26 in the draw over all modules.
+The runs that set it aside had 6 or 10 threads and the runs that kept it had 3 or 8 on fewer cores, which suggests that the set-aside analysis ran out of time; that was not tested.

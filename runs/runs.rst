@@ -607,3 +607,33 @@ Timing is at the slow corner with 5% OCV and the SDC's uncertainty, in func mode
      - clean
      - 979,065
      - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks; ``make signoff`` status 0 in 52 minutes
+   * - func-36
+     - 2eeb899 (the idle run's reads beside half a write, ``make bench-bad``), ``make ci THREADS=3`` on cores 12 to 14 in a checkout with an empty ``build/``, beside final-24's flow
+     - ``make ci``: the sims, the three frame-path benches, ``make bench-bad``, the flow to placement with the floorplan check and ``--early``, and the function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - status 0 in 48 minutes: bench 18 of 18 (65 s beside other work), coverage 99.5% of lines and 98.5% of branches, mutants 25 of 30 (83.3%) and 17 of 20 (85.0%) by the main bench alone, 28 of 30 and 18 of 20 with the gating bench, synthesized cells 47,516 (`mutants <mutants.rst>`__)
+   * - final-24
+     - 8e41e7e (the RTL and flow of final-23) from the RTL to the GDS in a clean clone on a new machine, 4 early and 12 late threads, 156 minutes by the stage times
+     - GDS
+     - +0.079 after the tree, -0.931 at global route, -0.638 before the timing ECO, -0.049 before the setup ECO, +0.265 after it, the same as final-22 and final-23
+     - 0 after the setup ECO
+     - shift fast -0.022 before the shift ECO, +0.025 after it (estimated), as in final-23
+     - 39 after the second global route (Metal2 6, Metal3 22, Metal4 8, Metal5 3)
+     - see signoff-18
+     - see signoff-18
+     - the flow's figures repeat final-23's line for line; the stages took 156 minutes against final-22's 63 on the earlier machine
+   * - signoff-18
+     - 2eeb899, the clone of final-24 fast-forwarded (no flow input changed), ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on cores 0 to 11
+     - sign-off
+     - +0.265 (func and capture, slow; ``u_poly_engine.phase_odd[31]``)
+     - 0
+     - +0.010 (shift fast)
+     -
+     - clean
+     - 979,065
+     - `signoff <signoff.rst>`__: **SIGNOFF PASS**, 29 checks, the same figures as signoff-17; mutants 25 of 30 and 17 of 20 by the main bench alone; ``make signoff`` status 0 in 93 minutes

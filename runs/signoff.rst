@@ -94,8 +94,14 @@ Each ran ``signoff run signoff/drfe.toml -j 8``, then ``make handoff`` and the o
      - the clone of final-22 fast-forwarded to 2b8ecee, ``make gds`` (the second skew round and every stage after it), then fast-forwarded to 7330df4 (own checks and documents, no flow input changed) and ``make signoff SIGNOFF_FLAGS=--record THREADS=10``
      - final-23 (`clock insertion <clock_insertion.rst>`__)
      - **SIGNOFF PASS**, 29 checks pass (DRC in 1,700 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 26 of 30 and 17 of 20, gatesim 24 of 24, power 75.7 mW, IR 0.087%; frozen, rebuilt, levels, faults and record not applicable), record written (`console <signoff-17.txt>`__); ``make signoff`` ended with status 0 in 52 minutes, every own check passing (the clock check on all 18 lines, ``make dropout-limit-gates`` on final-23's netlist) and every bad case failing
+   * - signoff-18
+     - 2eeb899
+     - clean clone of 8e41e7e (the RTL and flow of final-23) on a new machine, every stage from the RTL to the GDS, then fast-forwarded to 2eeb899 (the idle run's reads beside half a write and ``make bench-bad``, no flow input changed) and ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on cores 0 to 11
+     - final-24
+     - **SIGNOFF PASS**, 29 checks pass (DRC in 4,047 s, LVS 12 of 12, slack 57 of 57, electrical 28 of 28, clocks 27 of 27, antenna, mutants with the main bench alone at 25 of 30 and 17 of 20, gatesim 24 of 24, power 75.7 mW, IR 0.087%; frozen, rebuilt, levels, faults and record not applicable), record written and equal to signoff-17's line for line (`console <signoff-18.txt>`__); ``make signoff`` ended with status 0 in 93 minutes, every own check passing (the clock check on all 18 lines with final-23's figures, ``make dropout-limit-gates`` and ``make bench-bad``) and every bad case failing
 
-``runs/signoff.csv`` holds the figures recorded by signoff-17, and `signoff-17.txt <signoff-17.txt>`__, `signoff-16.txt <signoff-16.txt>`__, `signoff-15.txt <signoff-15.txt>`__, `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+``runs/signoff.csv`` holds the figures recorded by signoff-17 and again, unchanged, by signoff-18, and `signoff-18.txt <signoff-18.txt>`__, `signoff-17.txt <signoff-17.txt>`__, `signoff-16.txt <signoff-16.txt>`__, `signoff-15.txt <signoff-15.txt>`__, `signoff-14.txt <signoff-14.txt>`__, `signoff-13.txt <signoff-13.txt>`__ (stopped), `signoff-12.txt <signoff-12.txt>`__, `signoff-11.txt <signoff-11.txt>`__, `signoff-10.txt <signoff-10.txt>`__, `signoff-9.txt <signoff-9.txt>`__ (stopped), `signoff-8.txt <signoff-8.txt>`__, `signoff-7.txt <signoff-7.txt>`__, `signoff-5.txt <signoff-5.txt>`__ and `signoff-3.txt <signoff-3.txt>`__ hold the console output of each, less the notes.
+signoff-18's sign-off step took 68 minutes on 8 threads (DRC, gatesim and mutants side by side, the last ending at 4,094 s), with the hand-off views and own checks beside it on 4 and, for its first 30 minutes, ``.ci/run`` of a clean clone on cores 12 to 14; its timing, clock and power figures are signoff-17's, so the table below stands for both. The clone's flow took 156 minutes by the stage times on this machine, against 63 for final-22 on the earlier one, with the same slacks and overflow at every stage.
 signoff-17's sign-off step took 33 minutes, most of it in gatesim (1,957 s), mutants (1,735 s) and DRC (1,700 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the stages from the second skew round on took 34 minutes by the stage times on 12 threads.
 signoff-16's sign-off step took 33 minutes, most of it in gatesim (1,839 s), DRC (1,974 s) and mutants (1,781 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the clone's flow took 63 minutes from the RTL to the GDS by the stage times (4 threads to placement, 12 after it).
 signoff-15's sign-off step took 34 minutes, most of it in gatesim (1,603 s), DRC (1,446 s, clean, density not checked) and mutants (1,496 s) side by side, on 10 threads with the hand-off views and own checks beside it on 4; the clone's flow took 51 minutes from the RTL to the GDS by the stage times (4 threads to placement, 12 after it).
@@ -157,7 +163,7 @@ The IR drop is static, with every TopMetal1 strap fed as a supply pin; the chip'
 Timing of signoff-17
 --------------------
 
-Worst slack in ns (final-23, 7330df4), the sign-off's figures (setup counts recovery and output paths too); no endpoint misses in any mode or corner.
+Worst slack in ns (final-23, 7330df4; final-24 at 2eeb899 in signoff-18 gave the same figures), the sign-off's figures (setup counts recovery and output paths too); no endpoint misses in any mode or corner.
 The worst setup path at the slow corner runs from ``u_poly_engine.last`` to ``u_poly_engine.phase_odd[31]`` in the polynomial engine, and the worst hold path at the fast corner from ``u_registers.response_rdata[26]`` to ``u_axi_slave.response_rdata_first[26]`` in shift mode, where scan_clk clocks both.
 
 .. list-table::

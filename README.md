@@ -7,7 +7,7 @@ The chip carries four copies, one per band and polarization.
 
 ![Routed layout](runs/layout.png)
 
-The picture is layout final-23, the routed block of run signoff-17 (a clean clone built every stage from the RTL of f7744f7 to the GDS as final-22, then fast-forwarded to 2b8ecee, which rebuilt the second skew round and every stage after it), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb`: the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
+The picture is layout final-23, the routed block of run signoff-17 (a clean clone built every stage from the RTL of f7744f7 to the GDS as final-22, then fast-forwarded to 2b8ecee, which rebuilt the second skew round and every stage after it), drawn by `scripts/layout_picture.py` (`make pictures`) from its `build/flow/6_final.odb` (final-24, the clean rebuild of signoff-18, drew both pictures byte for byte the same): the four frame buffers in two rows in the south-west, the segment tables and the event log on the east edge, Metal2 (blue), Metal3 (green), Metal4 (orange), Metal5 (red) and the TopMetal1 straps (grey).
 [runs/placement.png](runs/placement.png) is final-23's placement after the tree stage (the same as final-22's), drawn by `scripts/placement_picture.py`, with each unit in its own colour (Farrow lane 0 orange, lane 1 red, sample window pink, rotator green, polynomial engine brown, frame buffer and aligner blue, time tags purple, registers navy), clock roots in magenta and clock gates in black.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst) and the integration notes with the hand-off views in [doc/integration.rst](doc/integration.rst).
@@ -23,8 +23,10 @@ Setup is met at +0.265 ns (slow corner, func and capture, on a polynomial engine
 `make signoff` ran the hand-off views and the own checks beside it and ended with status 0: every own check passed, the clock check on all 18 lines, and every bad case failed.
 `make ci` on f7744f7 (run func-35) passed: bench 18 of 18, coverage 99.5% of lines and 98.5% of branches, mutants 26 of 30 and 17 of 20 by the main bench alone.
 
+The interface specification now states that a write waits only when both its address and its data are presented, and that a read beside one half is accepted and answered. The idle run checks it (2eeb899), and `make bench-bad` runs the idle run on the RTL and on the RTL with its `arready` held back by either half alone, where it fails with four errors. A clean clone rebuilt the layout as final-24 on a new machine with the same figures at every stage and the same pictures, and signoff-18 at 2eeb899 gave **SIGNOFF PASS**, 29 checks, with `runs/signoff.csv` unchanged. `make ci` at 2eeb899 (func-36) and `.ci/run` on a clean clone with an empty HOME passed.
+
 - **Tests.** The main bench's missing_frames run holds pauses of 393, 827, 931 and 1,010 cycles before frame 0 after a 117,187-frame second, with controls after a 117,188-frame second and inside a second; the gate-level simulation in sign-off runs it on the synthesized and the final netlist. `make dropout-limit` holds a lone missing frame 117,187 of a 117,188-frame second after 1,766 and after 4,500 missing frames at the fast extreme, and `make dropout-limit-gates` runs those two and the 4,500-frame run that ends with frame 117,187 on the final netlist (all three pass on final-23's netlist in signoff-17's own checks). `make queue-wait` checks the frame buffer's `head_wait` at every take. The runs of 931 and 1,010 cycles and the two lone-frame runs fail on the RTL of c589aed, whose bound counted from the take; `make queue-wait-bad` fails with each wait counted only at the head, and `make dropout-limit-slack-bad` without the bound's `(7 n >> 6)` term.
-- **Mutants.** func-35 and signoff-17 drew the same mutants as func-27 and gave the same verdicts. The sign-off's rule set mutant 29 aside in both, so the main bench alone caught 26 of 30 over all modules (86.7%, the release bar) and 17 of 20 in control logic ([runs/mutants.rst](runs/mutants.rst)).
+- **Mutants.** func-36, signoff-18 and `.ci/run` at 2eeb899 kept mutant 29 as a survivor, as func-27 did, so the main bench alone caught 25 of 30 over all modules (83.3%, one under the release bar) and 17 of 20 in control logic. In func-35 and signoff-17 the sign-off's rule had set it aside, for 26 of 30 ([runs/mutants.rst](runs/mutants.rst)).
 - **Clock insertion.** Before it balances, the second skew round makes each `sg13g2_buf_8` above a sink later than the window's top an `sg13g2_buf_16`, which brought clk_dsp's latest sink under the 2.7 ns cap in every mode ([runs/clock_insertion.rst](runs/clock_insertion.rst)); final-22, the same layout without it, missed the cap by 53 ps in shift.
 
 **Release 1.0** is unchanged: it was made from final-10, and `signoff run signoff/drfe.toml --release` on it ended **SIGNOFF FAIL** (console in [runs/release-1.0.txt](runs/release-1.0.txt)). No release has been made since.
@@ -34,16 +36,16 @@ No ECO script or metal patch of an earlier layout is left outside the flow: fina
 
 ## Targets and results
 
-Figures are from run signoff-17 (commit 7330df4, layout final-23) and the own checks that `make signoff` ran beside it on the same database, unless a row names another run.
+Figures are from run signoff-17 (commit 7330df4, layout final-23) and the own checks that `make signoff` ran beside it on the same database, unless a row names another run. signoff-18 (commit 2eeb899, layout final-24, a clean rebuild of final-23 on a new machine) gave the same figures in every row that does not name it, and the same `runs/signoff.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | output samples per clk_dsp cycle, full rate, clk_adc 1e-4 fast | at least 1.98 | 1.9847 | bench workload, signoff-17 |
 | loop latency at `out_data` | at most 12 cycles | 11 | bench loop_latency, signoff-17 |
-| bench runs passing on the RTL | 12 of 12 | 12 of 12 | signoff-17 |
-| bench runs passing on both netlists from four starts | all | 12 of 12 on each (gatesim 24 of 24 items, 1,957 s) | signoff-17 |
+| bench runs passing on the RTL | 12 of 12 | 12 of 12, with the idle run's reads beside half a write | signoff-18 |
+| bench runs passing on both netlists from four starts | all | 12 of 12 on each (gatesim 24 of 24 items) | signoff-18 |
 | RTL lines and branches covered | at least 90% each | 99.5% and 98.5% | signoff-17 |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 26 / 17 by the main bench alone (86.7% and 85.0%), which binds at a release, with mutant 29 set aside by the sign-off's rule: survivor 31 (a register that every reset's restart clears) and, in control logic, 99 and 101 ([runs/mutants.rst](runs/mutants.rst)) | signoff-17; func-35 (f7744f7, RTL) the same |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 25 / 17 by the main bench alone (83.3% and 85.0%), which binds at a release: **miss** by one over all modules, survivors 29 (a register never reset) and 31 (a register that every reset's restart clears) and, in control logic, 99 and 101; 28 / 18 with the gating bench ([runs/mutants.rst](runs/mutants.rst)) | signoff-18, func-36 and `.ci/run` at 2eeb899; signoff-17 gave 26 with mutant 29 set aside by the sign-off's rule |
 | synthesized cells (sign-off's size figure) | at most 1.5 x 62,000 = 93,000 | 47,516 | signoff-17 |
 | die, utilization at the floorplan | outline of the RTL freeze (`die_area_um2` 3,160,000 to 3,166,000) | 2,251.20 x 1,406.16 um (3,165,547 um2, aspect 1.601); 55.45% | signoff-17 (goals), floorplan check |
 | global route overflow | 0 | 15 after the global-route stage's first route, 39 (Metal2 6, Metal3 22, Metal4 8, Metal5 3) after its second, left to the detailed router, which finished with no marker: **miss** at global route | final-22, the same stage of final-23 |
@@ -83,12 +85,13 @@ Closed:
 - Issue 20's RTL faults and issue 21's document changes, each with its test (see their records in the commit history and [runs/mutants.rst](runs/mutants.rst)).
 - RTL of every unit at full size, all seven macros, scan ports in the RTL.
 - Reference model and a twelve-run self-checking bench that passes on the RTL and both netlists; coverage in CI.
+- A read beside a write address alone or write data alone is accepted and answered, as the interface specification now states (Where requests meet); the idle run checks it in four cases, and `make bench-bad` (in `make ci`) shows that the idle run fails on an `arready` term held back by either half alone ([runs/mutants.rst](runs/mutants.rst)).
 - A gating bench (`tests/drfe_gating_tb.sv`, an extra bench of the sign-off) that watches the root clock gates and catches mutants that show at no port.
 - The flow from synthesis to GDS in our own OpenROAD stages, each saving a database and rerun only when the content of an input changes, timed at sign-off's parasitic corners throughout.
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
 Open:
-- Mutants at a release: the main bench alone caught 26 of 30 in func-35, signoff-16 and signoff-17, the release bar, but only because the sign-off's rule set mutant 29 (`proportional_delay`, never reset) aside in these runs, while it was a survivor in func-27 and signoff-15 with the same version of `signoff`; why was not established. Survivor 31 (`queue_write`) is a register that the restart of every reset clears before anything reads it, so no run at the ports can catch it ([runs/mutants.rst](runs/mutants.rst)). No mutant of the draw falls on issue 31's new lines.
+- Mutants at a release: the main bench alone caught 25 of 30 in func-36, signoff-18 and `.ci/run` at 2eeb899, one under the release bar of 26, with mutant 29 (`proportional_delay`, never reset) a survivor, as in func-27 and signoff-15. func-35, signoff-16 and signoff-17 reached 26 only because the sign-off's rule set mutant 29 aside, with the same version of `signoff`; the runs that set it aside had more threads, but why it was decided was not established. Survivor 31 (`queue_write`) is a register that the restart of every reset clears before anything reads it, so no run at the ports can catch it ([runs/mutants.rst](runs/mutants.rst)). No mutant of the draw falls on issue 31's new lines.
 - Hold is met by 10 ps at the fast corner in shift mode (signoff-17), from `u_registers.response_rdata[26]` to `u_axi_slave.response_rdata_first[26]`, where scan_clk clocks both; the flow's shift ECO read +0.025 ns there. clk_dsp's latest sink in shift is 14 ps under the 2.7 ns cap.
 - A delayed frame whose header reaches the queue less than `4 + (7 n >> 6)` cycles before the next frame time, or after that time but before its fill, cannot be told from a frame in that time and is delivered as one, so the stream then carries one frame more (interface specification, Fills). Before frame 0 of a second after 117,187 frames that is a pause of about 1,020 to 1,040 cycles; no bench run has such a pause.
 - `make queue-wait` models the clk_adc to clk_dsp crossing of a queue entry as a fixed 3 cycles, with no crossing jitter, and `make dropout-limit-gates` runs the netlist with the cell models' functions and no delays; its bad case is a netlist that synthesis makes of the changed RTL, not a laid-out one.
@@ -108,7 +111,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: `make sims`, the three frame-path benches, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
+| `make ci` | the test command of `.ci/run`: `make sims`, the three frame-path benches, `make bench-bad`, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and `signoff run --only lock,design,bench,coverage,mutants,size` |
 | `make signoff` | the flow to the GDS where its inputs changed, then `signoff run signoff/drfe.toml` with `make handoff` and the own checks (with their bad cases) beside it on four threads, their output in `build/own_checks.log`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is `signoff run signoff/drfe.toml --release --out build/signoff/release` after that, in a run of its own |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, database and DEF, LEF abstract, Liberty models of func, shift and capture at the slow, typical and fast corners, netlist, SPEF at maximum and minimum RC, the constraints of each mode and the scan chain description with the test protocol ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-timing-check`, `make handoff-lef-check` | each model against flat timing of the same database (writes [runs/handoff.rst](runs/handoff.rst)), and the LEF against the database and the GDS; each has a `-bad` target that must fail |
@@ -120,6 +123,7 @@ The project needs the installed `signoff` command (the project's sign-off, and t
 | `make place`, `make cts`, `make global_route`, `make route`, `make clock_eco`, `make skew_eco`, `make eco`, `make eco_shift`, `make eco_setup`, `make final`, `make gds` | the flow to a stage, each into `build/flow/` |
 | `make stage-timing STAGE=6_final` | timing and clock arrivals of a stage, one session a mode and corner |
 | `make clock-check`, `make scan-shift`, `make idle-power`, `make topmetal2-check` | the own checks on the final layout; each has a `-bad` target that must fail |
+| `make bench-bad` | the main bench's run named in each change's `.args` file in `tests/cases/bench/`, built with Verilator on the RTL, where it must pass, and on a copy of the RTL with the change applied, where it must fail (about 80 s) |
 | `make gating-bench`, `make gating-bench-bad` | the gating bench on the RTL, and on each change in `tests/cases/gating_bench/`, where it must fail |
 | `make adc-reset-race`, `make dropout-limit` | own benches of the frame path on the RTL: a clk_adc reset just ahead of a header take with the first stage of `adc_state_sync` held for one edge, and twelve dropout runs (4,520 missing frames at both Doppler extremes inside a second and across the end of a 117,187-frame second, 4,800 at the fast extreme where the fill timer lags a frame, inside a second and across the end of a 117,188-frame second, 4,607 and 4,608 across the end of a 117,187-frame second at the slow extreme, 4,500 ending with frame 117,187 of a 117,188-frame second at both extremes, and 1,766 missing frames followed by 26 frames and 4,500 followed by 3, each before a lone missing frame 117,187 of a 117,188-frame second, at the fast extreme; about 10 to 20 s a run, four at once); each has a `-bad` target that runs it with its change in `tests/cases/frames/` and must fail, `make dropout-limit-bound-bad` runs it without rule 1's 4,608-fill bound and `make dropout-limit-slack-bad` without the early bound's `(7 n >> 6)` term |
 | `make dropout-limit-gates`, `make dropout-limit-gates-bad` | the dropout bench's runs that end with frame 117,187 of a 117,188-frame second at the fast extreme (a lone missing frame after 1,766 and after 4,500 missing frames, and 4,500 missing frames that end with it) on the final netlist with the kit's cell models, functional and without delays, in about 5 minutes; the `-bad` target synthesizes the RTL without the early bound's `(7 n >> 6)` term and the 4,500-frame run on that netlist must fail |
