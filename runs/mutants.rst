@@ -285,4 +285,4 @@ The mutants check drew again on the new bench.
 No mutant of these draws falls on the AXI slave's ``arready`` term, so the mutants check did not measure the new cases; ``make bench-bad`` does.
 Mutant 29 (``u_loop_filter.proportional_delay`` never reset) survived in all three runs, as in func-27 and signoff-15, while func-35, signoff-16 and signoff-17 set it aside by rule.
 The main bench alone therefore stays one short of the release bar of 26 in the draw over all modules.
-The runs that set it aside had 6 or 10 threads and the runs that kept it had 3 or 8 on fewer cores, which suggests that the set-aside analysis ran out of time; that was not tested.
+``.ci/run`` on a clean clone of 62ae358 with all 15 cores free (8 threads) kept it as well. The runs that set it aside had 6 or 10 threads, but no cause was established.

@@ -23,7 +23,7 @@ Setup is met at +0.265 ns (slow corner, func and capture, on a polynomial engine
 `make signoff` ran the hand-off views and the own checks beside it and ended with status 0: every own check passed, the clock check on all 18 lines, and every bad case failed.
 `make ci` on f7744f7 (run func-35) passed: bench 18 of 18, coverage 99.5% of lines and 98.5% of branches, mutants 26 of 30 and 17 of 20 by the main bench alone.
 
-The interface specification now states that a write waits only when both its address and its data are presented, and that a read beside one half is accepted and answered. The idle run checks it (2eeb899), and `make bench-bad` runs the idle run on the RTL and on the RTL with its `arready` held back by either half alone, where it fails with four errors. A clean clone rebuilt the layout as final-24 on a new machine with the same figures at every stage and the same pictures, and signoff-18 at 2eeb899 gave **SIGNOFF PASS**, 29 checks, with `runs/signoff.csv` unchanged. `make ci` at 2eeb899 (func-36) and `.ci/run` on a clean clone with an empty HOME passed.
+The interface specification now states that a write waits only when both its address and its data are presented, and that a read beside one half is accepted and answered. The idle run checks it (2eeb899), and `make bench-bad` runs the idle run on the RTL and on the RTL with its `arready` held back by either half alone, where it fails with four errors. A clean clone rebuilt the layout as final-24 on a new machine with the same figures at every stage and the same pictures, and signoff-18 at 2eeb899 gave **SIGNOFF PASS**, 29 checks, with `runs/signoff.csv` unchanged. `make ci` at 2eeb899 (func-36) passed, and `.ci/run` on a clean clone of 62ae358 with an empty HOME passed in 1,420 s.
 
 - **Tests.** The main bench's missing_frames run holds pauses of 393, 827, 931 and 1,010 cycles before frame 0 after a 117,187-frame second, with controls after a 117,188-frame second and inside a second; the gate-level simulation in sign-off runs it on the synthesized and the final netlist. `make dropout-limit` holds a lone missing frame 117,187 of a 117,188-frame second after 1,766 and after 4,500 missing frames at the fast extreme, and `make dropout-limit-gates` runs those two and the 4,500-frame run that ends with frame 117,187 on the final netlist (all three pass on final-23's netlist in signoff-17's own checks). `make queue-wait` checks the frame buffer's `head_wait` at every take. The runs of 931 and 1,010 cycles and the two lone-frame runs fail on the RTL of c589aed, whose bound counted from the take; `make queue-wait-bad` fails with each wait counted only at the head, and `make dropout-limit-slack-bad` without the bound's `(7 n >> 6)` term.
 - **Mutants.** func-36, signoff-18 and `.ci/run` at 2eeb899 kept mutant 29 as a survivor, as func-27 did, so the main bench alone caught 25 of 30 over all modules (83.3%, one under the release bar) and 17 of 20 in control logic. In func-35 and signoff-17 the sign-off's rule had set it aside, for 26 of 30 ([runs/mutants.rst](runs/mutants.rst)).
@@ -91,7 +91,7 @@ Closed:
 - Hand-off views with read-back checks of the models against flat timing and of the LEF against the database and GDS, each failing on its bad case; integration notes for four copies.
 
 Open:
-- Mutants at a release: the main bench alone caught 25 of 30 in func-36, signoff-18 and `.ci/run` at 2eeb899, one under the release bar of 26, with mutant 29 (`proportional_delay`, never reset) a survivor, as in func-27 and signoff-15. func-35, signoff-16 and signoff-17 reached 26 only because the sign-off's rule set mutant 29 aside, with the same version of `signoff`; the runs that set it aside had more threads, but why it was decided was not established. Survivor 31 (`queue_write`) is a register that the restart of every reset clears before anything reads it, so no run at the ports can catch it ([runs/mutants.rst](runs/mutants.rst)). No mutant of the draw falls on issue 31's new lines.
+- Mutants at a release: the main bench alone caught 25 of 30 in func-36, signoff-18 and `.ci/run` at 2eeb899, one under the release bar of 26, with mutant 29 (`proportional_delay`, never reset) a survivor, as in func-27 and signoff-15. func-35, signoff-16 and signoff-17 reached 26 only because the sign-off's rule set mutant 29 aside, with the same version of `signoff`; why it was decided there was not established. Survivor 31 (`queue_write`) is a register that the restart of every reset clears before anything reads it, so no run at the ports can catch it ([runs/mutants.rst](runs/mutants.rst)). No mutant of the draw falls on issue 31's new lines.
 - Hold is met by 10 ps at the fast corner in shift mode (signoff-17), from `u_registers.response_rdata[26]` to `u_axi_slave.response_rdata_first[26]`, where scan_clk clocks both; the flow's shift ECO read +0.025 ns there. clk_dsp's latest sink in shift is 14 ps under the 2.7 ns cap.
 - A delayed frame whose header reaches the queue less than `4 + (7 n >> 6)` cycles before the next frame time, or after that time but before its fill, cannot be told from a frame in that time and is delivered as one, so the stream then carries one frame more (interface specification, Fills). Before frame 0 of a second after 117,187 frames that is a pause of about 1,020 to 1,040 cycles; no bench run has such a pause.
 - `make queue-wait` models the clk_adc to clk_dsp crossing of a queue entry as a fixed 3 cycles, with no crossing jitter, and `make dropout-limit-gates` runs the netlist with the cell models' functions and no delays; its bad case is a netlist that synthesis makes of the changed RTL, not a laid-out one.
